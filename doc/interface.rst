@@ -1,0 +1,219 @@
+Almada-CFR interface
+====================
+
+Almada-CFR has one clock, ``clk``, and every port but the scan ports is
+registered at the pin with no logic before the first flop or after the last.
+Times below are rising edges of ``clk``. "Sampled at edge ``t``" means the
+value that the receiving flop takes at that edge.
+
+Ports
+-----
+
+==================  =====  ==============  ======  =========================================================
+port                dir    width           edge    function
+==================  =====  ==============  ======  =========================================================
+``clk``             in     1               south   112 MHz clock, within 60 um of the south-west corner
+``rst_n``           in     1               south   block reset, active low, asynchronous assertion
+``cin_tdata``       in     32              west    composite sample, I in [15:0], Q in [31:16], signed Q1.15
+``cin_tvalid``      in     1               west    sample valid
+``cin_tready``      out    1               west    high whenever the block is out of reset
+``cout_tdata``      out    32              east    peak-cancelled sample, same format
+``cout_tvalid``     out    1               east    sample valid
+``cout_tready``     in     1               east    predistorter ready, monitored only
+``pkt_tdata``       in     32              north   packet word
+``pkt_tvalid``      in     1               north   word valid
+``pkt_tlast``       in     1               north   last word of a packet
+``pkt_tready``      out    1               north   packet port ready
+``burst_strobe``    in     1               north   one-cycle pulse at each burst boundary
+``stat_armed``      out    1               north   a new pulse is armed and waits for a strobe
+``stat_rebuilding`` out    1               north   a hop set is accepted and not yet armed
+``stat_proto_loaded`` out  1               north   the prototype-loaded flag
+``stat_gen_busy``   out    ``NUM_GEN``     north   bit ``k``: generator ``k`` is issuing taps
+``stat_flags``      out    7               north   sticky event flags, see Status
+``scan_en``         in     1               south   scan shift enable, test enable of the clock gates
+``scan_mode``       in     1               south   test mode
+``scan_in``         in     8               south   scan chain inputs
+``scan_out``        out    8               south   scan chain outputs
+==================  =====  ==============  ======  =========================================================
+
+In functional use ``scan_en`` and ``scan_mode`` are held low.
+
+Sample stream
+-------------
+
+A sample is taken at every edge at which ``cin_tvalid`` and ``cin_tready`` are
+high. The stream has no backpressure: a DFE path cannot stall without losing
+its fixed latency. ``cin_tready`` is high whenever the block is out of reset.
+An edge without ``cin_tvalid`` enters the zero sample ``(0, 0)``, so the
+block takes one sample at every edge.
+
+The sample taken at edge ``t`` leaves on ``cout_tdata`` in the cycle that
+ends at edge ``t + 542``, with ``cout_tvalid`` equal to the ``cin_tvalid`` of
+edge ``t``. A zero sample's slot therefore has ``cout_tvalid`` low, and its
+``cout_tdata`` carries the zero sample less any cancellation pulse that covers
+it, which the predistorter ignores. For the first 542 edges after reset,
+``cout_tvalid`` is low and ``cout_tdata`` is zero.
+
+``cout_tready`` low does not hold the output. An edge at which
+``cout_tvalid`` is high and ``cout_tready`` low sets the ``overrun`` flag,
+and the sample is lost to the predistorter.
+
+Packet port
+-----------
+
+A word is accepted at every edge at which ``pkt_tvalid`` and ``pkt_tready``
+are high. ``pkt_tready`` is registered, and a two-word skid buffer behind it
+keeps the words accepted in the cycles before it falls.
+
+A packet is a header word followed by its payload. ``pkt_tlast`` must be high
+on the last payload word and low on every other word.
+
+Header word:
+
+=========  ======================================================
+bits       field
+=========  ======================================================
+[31:24]    marker, ``0xA5``
+[23:20]    type
+[19:16]    reserved, 0
+[15:0]     length, the number of payload words
+=========  ======================================================
+
+=======  ============  ======  ================================================================
+type     packet        length  payload
+=======  ============  ======  ================================================================
+1        settings      2       word 0: threshold ``T`` in [15:0], margin ``M`` in [31:16];
+                               word 1: hold-off length ``H`` in [9:0], [31:10] ignored
+2        prototype     512     word ``n``: ``G[n]`` in [15:0], signed; [31:16] ignored
+3        hop set       24      word ``2c``: frequency word ``F_c`` in [23:0];
+                               word ``2c + 1``: weight ``W_c`` in [15:0], unsigned;
+                               for carriers ``c`` = 0 to 11; other bits ignored
+4        clear         1       word 0: bit ``i`` of [6:0] clears ``stat_flags[i]``
+=======  ============  ======  ================================================================
+
+A packet passes the check when its marker, type, reserved bits and length are
+as in the table and ``pkt_tlast`` is high on exactly its last payload word. A
+packet that fails is discarded up to and including the next word with
+``pkt_tlast`` high, and sets ``packet_error``. A header with ``pkt_tlast``
+high is a failed packet by itself.
+
+What each packet does once it passes:
+
+- settings: loads the shadow settings, which become active at the next
+  strobe;
+- prototype: its words are written to the prototype store as they arrive, and
+  the prototype-loaded flag is set after the last word;
+- hop set: loads the shadow hop set and asks for a rebuild;
+- clear: clears the flags that it names.
+
+A failed settings or clear packet changes nothing. A failed prototype packet
+leaves the prototype-loaded flag clear, because its first word cleared it. A
+failed hop set starts no rebuild.
+
+Burst strobe
+------------
+
+``burst_strobe`` is high for one edge at each burst boundary. At that edge the
+shadow settings become active, and the halves of the pulse buffers swap if a
+new pulse is armed (``stat_armed`` sampled high at the same edge). The sample
+taken at the strobe's edge is the first of the new burst: it and every later
+sample use the new settings and the new pulse.
+
+Rebuild timing
+--------------
+
+The controller sends each hop set in the guard period. Its last word must be
+accepted at least 1,100 edges after the previous swapping strobe and at least
+1,600 edges before the next strobe, which the GSM frame gives with a wide
+margin. Under that rule the pulse is armed, with ``stat_armed`` first sampled
+high, exactly 1,590 edges after the edge that accepted the hop set's last
+word.
+
+A hop set sent earlier than 1,100 edges after the swap waits for the old half
+to drain: its rebuild starts at the swap's edge plus 1,100, it is armed 1,589
+edges after that, and it sets ``late_arm``.
+
+``pkt_tready`` falls within two edges of a hop set's last word and is low until
+the hop set is armed, refused or reported as zero weight. It is sampled high
+again within three edges after ``stat_armed`` (or the flag that reports the
+refusal or zero weight) is first sampled high. At most two words are accepted
+after the hop set's last word, and they are held in the skid buffer until
+then.
+
+Status
+------
+
+Every status output is registered. The flags are sticky: each is set by its
+event, within three edges of it, and cleared by reset or by a clear packet.
+An event in the same cycle as the clear that names its flag leaves the flag
+set.
+
+============  ====================  ==========================================================
+bit           flag                  set by
+============  ====================  ==========================================================
+0             ``overrun``           ``cout_tvalid`` high and ``cout_tready`` low at an edge
+1             ``strobe_unarmed``    a strobe with nothing armed
+2             ``peak_dropped``      a peak that found every generator busy
+3             ``packet_error``      a packet that failed the check
+4             ``hop_refused``       a hop set while the prototype-loaded flag was clear
+5             ``zero_weight``       a hop set whose weights sum to zero, or with ``G[511] <= 0``
+6             ``late_arm``          a hop set whose rebuild waited for the old half to drain
+============  ====================  ==========================================================
+
+``stat_armed`` is high from the edge given under Rebuild timing until the
+strobe that swaps the pulse in, or until a later hop set's rebuild starts.
+``stat_rebuilding`` is high from the hop set's last word until it is armed,
+refused or reported. ``stat_proto_loaded`` shows the prototype-loaded flag.
+``stat_gen_busy[k]`` is high while generator ``k`` issues taps.
+
+Where requests meet
+-------------------
+
+==========================================  =====================================================================
+case                                        outcome
+==========================================  =====================================================================
+packet during a rebuild                     not accepted: ``pkt_tready`` is low; at most two words accepted
+                                            just after the hop set wait in the skid buffer and are taken after
+                                            the pulse is armed
+strobe with nothing armed                   no swap; the old pulse plays on; ``strobe_unarmed`` is set; the
+                                            shadow settings still become active
+strobe at the edge at which ``stat_armed``  swaps: armed counts from that edge
+is first sampled high
+hop set less than 1,100 edges after a       waits for the drain, arms 1,589 edges after swap + 1,100, sets
+swapping strobe                             ``late_arm``
+hop set whose last word comes at the        the strobe is taken first; if it swaps, the rebuild waits 1,100
+strobe's edge                               edges from it and sets ``late_arm``; if not, the rebuild starts
+                                            at once
+second hop set while a pulse is armed       its rebuild clears armed when it starts, and the second pulse
+                                            replaces the first; a strobe before that start swaps the first in
+second hop set while one is waiting or      cannot happen: ``pkt_tready`` is low
+being rebuilt
+hop set before any prototype, or after a    refused: no rebuild, ``hop_refused`` set, ``pkt_tready`` released
+failed prototype packet
+hop set with zero total weight              no rebuild, ``zero_weight`` set, ``pkt_tready`` released, nothing
+                                            else changes
+settings packet near a strobe               applied at that strobe if its last word is accepted at least four
+                                            edges before it; within four edges the order is free; otherwise at
+                                            the next strobe
+peak with every generator busy              dropped, ``peak_dropped`` set; a generator is free for a peak taken
+                                            1,023 or more edges after the peak it last started on
+peak at a strobe's edge                     detected with the new settings and played with the new pulse
+peak before any pulse is swapped in         not cancelled, no flag
+reset in mid-packet                         the packet is lost; words that resume it fail the header check and
+                                            are discarded to the next ``pkt_tlast``; ``packet_error`` set
+reset in mid-prototype                      the prototype-loaded flag is clear after reset; the store's
+                                            contents are not trusted
+clear and an event in one cycle             the flag stays set
+``cout_tready`` low                         output not held; ``overrun`` set when ``cout_tvalid`` is high
+edge without ``cin_tvalid``                 a zero sample enters; its slot leaves with ``cout_tvalid`` low
+transfer during reset                       none: ``cin_tready`` and ``pkt_tready`` are low
+==========================================  =====================================================================
+
+Reset
+-----
+
+``rst_n`` low for at least four edges resets the block. ``cin_tready`` and
+``pkt_tready`` are low from the assertion and are first sampled high at the
+third edge after ``rst_n`` is sampled high. Every status output returns to
+zero. The settings return to ``T = 65,535``, ``M = 0``, ``H = 0``, and a
+prototype and a hop set must be loaded again before any pulse can play.

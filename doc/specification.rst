@@ -1,0 +1,472 @@
+Almada-CFR specification
+========================
+
+Almada-CFR is the crest-factor reducer of the GSM/EDGE base-station transmit
+chip. It takes the composite of up to 12 hopping carriers at one complex sample
+per cycle, finds peaks above a threshold and subtracts a scaled cancellation
+pulse centred on each peak. The pulse is the windowed principal Laurent pulse
+of GMSK, modulated to every active carrier and weighted, so the cancellation
+noise falls inside the carriers' own bands. The block is a hard macro on IHP
+SG13G2 with one clock, ``clk``, at 112 MHz (8.928 ns).
+
+The ports, packet formats and status bits are given in the interface
+description. This document gives the arithmetic, the timing of every event
+that can be seen at the ports, the memories, reset, test, and the floorplan.
+
+Units
+-----
+
+=====================  =================================================  ==================================
+unit                   module                                             function
+=====================  =================================================  ==================================
+packet port            ``cfr_packet_port``                                decodes and checks packets, holds
+                                                                          the shadow settings and hop set,
+                                                                          writes the prototype store
+rebuild engine         ``cfr_rebuild``, four ``cfr_rotation_lane``,       computes the 512 stored taps of a
+                       ``cfr_carrier_tree``                               new pulse and broadcasts each tap
+                                                                          to every pulse buffer
+peak detector          ``cfr_peak_detector``                              magnitude, threshold, local
+                                                                          maximum, hold-off window
+scaler                 ``cfr_scaler``                                     reciprocal of the magnitude and
+                                                                          the cancellation coefficient
+allocator              ``cfr_allocator``                                  starts the lowest-numbered free
+                                                                          generator on each peak
+generators             ``NUM_GEN`` copies of ``cfr_generator``            each plays its pulse once, scaled
+                                                                          by its coefficient
+reduction              ``cfr_reduction``                                  sums the generators and subtracts
+                                                                          the sum from the delayed sample
+delay line             ``cfr_delay_line``                                 delays the composite so that the
+                                                                          pulse centre meets its peak
+wrappers               ``cfr_sram_2p``, ``cfr_sram_1p``,                  the only modules that instantiate
+                       ``cfr_clock_gate``, ``cfr_reset_sync``             macros, clock gates and
+                                                                          synchronizer flops
+=====================  =================================================  ==================================
+
+``NUM_GEN`` is the generator count, accepted from 3 to 10. Each generator owns
+one pulse buffer, and up to ``NUM_GEN`` pulses overlap.
+
+Notation
+--------
+
+All arithmetic is on integers in two's complement. ``a >>> s`` is an
+arithmetic shift right (the floor of ``a / 2^s``).
+
+- ``rnd(a, s) = (a + 2^(s-1)) >>> s`` for ``s >= 1`` rounds half up. A
+  narrowing that drops ``s`` fraction bits always uses it.
+- ``sat(a, b)`` limits ``a`` to ``[-2^(b-1), 2^(b-1) - 1]``.
+- ``usat(a, b)`` limits ``a`` to ``[0, 2^b - 1]``.
+- ``bitlen(a)`` of a positive integer is the position of its leading one plus
+  one (``bitlen(1) = 1``, ``bitlen(46341) = 16``).
+
+A sample is ``(I, Q)``, each 16 bits signed in Q1.15. Full scale is
+``2^15``.
+
+Arithmetic
+----------
+
+Magnitude
+~~~~~~~~~
+
+The magnitude of a sample is the square root of its power, rounded to the
+nearest integer::
+
+    S = I*I + Q*Q                 (at most 2^31, 32 bits unsigned)
+    k = floor(sqrt(S))            (integer square root, at most 46340)
+    m = k + (S - k*k > k ? 1 : 0)
+
+``m`` needs 17 bits because ``(-32768, -32768)`` gives 46341. The square root
+cannot fall exactly on a half, so the rounding has no tie. The hardware may
+compute ``k`` by any exact method (the detector uses a restoring square root).
+
+Reciprocal
+~~~~~~~~~~
+
+The same reciprocal serves the scaler (of a magnitude) and the rebuild (of the
+normalising product). For a positive integer ``D`` with ``e = bitlen(D)``::
+
+    Dn = D << (17 - e)            if e <= 17
+    Dn = D >> (e - 17)            if e > 17     (truncated)
+    Y  = min(floor(2^33 / Dn), 2^17 - 1)
+
+so that ``2^16 <= Dn < 2^17``, ``2^16 < Y <= 2^17 - 1`` and
+``1/D`` is close to ``Y * 2^-(16 + e)``. ``Y`` is the exact quotient, so the
+hardware may use any exact division (a restoring division, one quotient bit a
+step).
+
+Cancellation coefficient
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a peak ``x = (I, Q)`` of magnitude ``m`` and an effective threshold
+``T_e < m`` (see Detection)::
+
+    e  = bitlen(m)
+    Y  = reciprocal of m
+    F  = rnd(T_e * Y, e)          (T_e / m in Q0.16)
+    k  = max(0, 2^16 - F)         (1 - T_e / m in Q0.16, 17 bits unsigned)
+    cI = sat(rnd(I * k, 16), 16)
+    cQ = sat(rnd(Q * k, 16), 16)
+
+The coefficient ``c = (cI, cQ)`` is in Q1.15. Its components never exceed a
+sample's, but its magnitude reaches ``sqrt(2) - T``, so the generator output
+carries an integer bit.
+
+Pulse taps
+~~~~~~~~~~
+
+The cancellation pulse has 1,023 taps, index 0 to 1,022, centred on tap 511.
+The rebuild stores taps 0 to 511 as ``S[n] = (SI[n], SQ[n])``, 16 bits each.
+Tap ``k`` of the played pulse is ``S[k]`` for ``k <= 511`` and the conjugate of
+``S[1022 - k]`` for ``k >= 512``.
+
+A hop set gives each carrier ``c`` (0 to 11) a 24-bit frequency word ``F_c``
+and a 16-bit unsigned weight ``W_c``. ``G[n]`` (0 to 511) is the prototype,
+16 bits signed. The ideal tap is::
+
+    p[n] = sum over c of W_c * G[n] / (G[511] * sum of W) * exp(j*2*pi*F_c*(n - 511) / 2^24)
+
+so the centre tap is 1. The rebuild computes it as follows.
+
+Normalisation, once per hop set::
+
+    D   = G[511] * (W_0 + ... + W_11)       (at most 35 bits)
+    e   = bitlen(D)
+    Y   = reciprocal of D
+    A_c = usat((W_c * Y) << (16 - e), 18)   if e <= 16
+    A_c = usat(rnd(W_c * Y, e - 16), 18)    if e > 16
+
+A hop set with ``D <= 0`` (every weight zero, or ``G[511] <= 0``) builds no
+pulse and is reported as zero weight. ``A_c`` is the carrier's amplitude
+``W_c / D`` scaled by ``2^32``, 18 bits unsigned.
+
+Amplitude, per carrier and tap::
+
+    v = sat(rnd(A_c * G[n], 14), 20)
+
+``v`` carries the tap in units of ``2^-18`` of full scale.
+
+Phase, per carrier and tap, with ``F_c`` read as an unsigned 24-bit word::
+
+    theta = (F_c * (n - 511)) mod 2^24
+    q     = ((theta + 2^21) mod 2^24) >> 22              (quadrant, 0 to 3)
+    z0    = theta - q * 2^22, taken into [-2^21, 2^21)   (residual angle)
+
+The hardware steps ``theta`` by ``F_c`` from ``(-511 * F_c) mod 2^24``.
+
+Rotation. The quadrant turns ``(v, 0)`` by ``q`` times 90 degrees exactly::
+
+    q = 0: (x, y) = ( v,  0)      q = 1: (x, y) = ( 0,  v)
+    q = 2: (x, y) = (-v,  0)      q = 3: (x, y) = ( 0, -v)
+
+then 16 CORDIC rotation steps, ``i`` = 0 to 15, on 22-bit ``x`` and ``y`` and
+a 24-bit ``z = z0``::
+
+    d  = (z >= 0) ? +1 : -1
+    x' = x - d * (y >>> i)
+    y' = y + d * (x >>> i)
+    z' = z - d * ATAN[i]
+
+with ``ATAN[i] = round(atan(2^-i) * 2^24 / (2*pi))``:
+
+====  ==========  ====  ========  ====  =======  ====  =====
+i     ATAN        i     ATAN      i     ATAN     i     ATAN
+====  ==========  ====  ========  ====  =======  ====  =====
+0     2,097,152   4     166,669   8     10,430   12    652
+1     1,238,021   5     83,416    9     5,215    13    326
+2     654,136     6     41,718    10    2,608    14    163
+3     332,050     7     20,860    11    1,304    15    81
+====  ==========  ====  ========  ====  =======  ====  =====
+
+The steps grow the vector by ``K = 1.64676`` and leave it within 22 bits.
+
+Carrier reduction, per tap, over the 12 carriers (idle carriers have
+``W_c = 0`` and contribute zero)::
+
+    SX = sum of x,  SY = sum of y                    (26 bits signed)
+    SI[n] = sat(rnd(SX * 39797, 19), 16)
+    SQ[n] = sat(rnd(SY * 39797, 19), 16)
+
+``39797 = round(2^16 / K)`` removes the CORDIC gain, and the shift returns
+from ``2^-18`` units to Q1.15.
+
+The centre tap is written as ``S[511] = (32767, 0)``, which is the
+normalised value ``1`` saturated. The computed value lies within a few LSB of
+it, and writing the constant makes the peak's own tap exact.
+
+Generator output
+~~~~~~~~~~~~~~~~
+
+For tap ``(pI, pQ)`` and coefficient ``(cI, cQ)``, with ``pQ`` negated for the
+second half at full width (because ``-(-32768)`` does not fit 16 bits)::
+
+    yI = pI * cI - pQ * cQ
+    yQ = pI * cQ + pQ * cI
+    gI = sat(rnd(yI, 13), 20)
+    gQ = sat(rnd(yQ, 13), 20)
+
+``g`` is in Q2.17, 20 bits signed. A generator with no valid tap outputs zero.
+
+Reduction
+~~~~~~~~~
+
+For the delayed sample ``(dI, dQ)`` and the generator outputs::
+
+    SI = sum of gI over the generators   (24 bits signed)
+    SQ = sum of gQ over the generators
+    oI = sat(rnd(4 * dI - SI, 2), 16)
+    oQ = sat(rnd(4 * dQ - SQ, 2), 16)
+
+Word lengths
+~~~~~~~~~~~~
+
+=============================  =======  ==================================================
+quantity                       bits     why
+=============================  =======  ==================================================
+sample I, Q                    16       Q1.15 at the ports
+power ``S``                    32       ``2 * 2^30``
+magnitude ``m``                17       46,341 for ``(-1, -1)``
+threshold ``T``, margin        16       a magnitude below full scale
+reciprocal ``Y``               17       ``2^16 < Y < 2^17``
+``1 - T/m``                    17       Q0.16, up to ``2^16``
+coefficient                    16 + 16  components bounded by the sample's
+pulse tap                      16 + 16  centre tap ``1 - 2^-15``
+normalising product ``D``      35       ``2^15 * 12 * 2^16``
+amplitude ``A_c``              18       ``W_c / D * 2^32``
+rotation ``x``, ``y``          22       ``K * 2^19 < 2^21``
+carrier sums                   26       12 carriers of 22 bits
+generator output               20       Q2.17, up to ``sqrt(2)``
+generator sum                  24       ten outputs of 20 bits
+=============================  =======  ==================================================
+
+Prototype
+---------
+
+The prototype ``G[n]`` is loaded by a prototype packet and is the project's
+only use of outside theory. Its derivation and quantization are given in
+`Prototype derivation`_.
+
+Detection
+---------
+
+Each accepted sample goes to the delay line and to the peak detector. A cycle
+without ``cin_tvalid`` enters as the sample ``(0, 0)``, so sample ``n`` is the
+one taken at the ``n``-th rising edge after reset, valid or not.
+
+The detector marks sample ``n`` as a peak when it is a local maximum and lies
+above the effective threshold:
+
+- local maximum: ``m[n] >= m[n-1]`` and ``m[n] > m[n+1]``, so a flat top gives
+  one peak at its last sample and two peaks are at least two samples apart;
+- outside a hold-off window: ``m[n] > T``, with ``T_e = T``;
+- inside a hold-off window: ``m[n] > B + M``, with ``T_e = B``.
+
+``T`` is the threshold, ``M`` the margin and ``H`` the hold-off length, all
+from the settings. Each marked peak opens a window that covers the next ``H``
+samples and sets ``B`` to its magnitude. ``H = 0`` gives no window. The window
+stops one crest from starting a pulse at each of its rounding maxima. A
+maximum inside the window that exceeds the last peak by more than the margin
+starts a pulse that removes only its excess over that peak, because the
+earlier pulse already takes the rest.
+
+After reset ``T = 65,535``, ``M = 0`` and ``H = 0``, so nothing is marked
+until settings arrive.
+
+Settings take effect at a burst strobe. A sample taken at or after the
+strobe's edge uses the new settings, and one taken before it uses the old,
+wherever it is in the pipeline. The detector captures ``T_e`` with each peak
+and the scaler uses that copy, so a peak never meets two thresholds.
+
+Generation
+----------
+
+The allocator gives each peak to the lowest-numbered free generator. A
+generator that starts on the peak taken at edge ``t`` issues the reads of its
+1,023 taps in 1,023 consecutive cycles and is free again for a peak taken at
+edge ``t + 1,023`` or later. A coefficient and a conjugate flag travel down
+the generator's pipeline with every tap, so a restart in the first free cycle
+never scales an old tap by the new coefficient. A peak that finds every
+generator busy is dropped and sets the ``peak_dropped`` flag.
+
+The peak taken at edge ``t`` plays the pulse made active by the latest
+swapping strobe at an edge at or before ``t``. No generator starts until a
+pulse has been swapped in after reset. Peaks before that are not cancelled and
+set no flag.
+
+Tap ``k`` of the pulse for peak sample ``n`` is subtracted from output sample
+``n - 511 + k``.
+
+Latency
+-------
+
+The composite latency is 542 cycles: a sample taken at rising edge ``t`` is
+presented on ``cout_tdata`` with ``cout_tvalid`` in the cycle that ends at
+rising edge ``t + 542``. ``cout_tvalid`` then equals the ``cin_tvalid`` of
+edge ``t``, so a zero sample keeps its slot with ``cout_tvalid`` low.
+
+With ``L`` the cycles from a peak's edge to the cycle in which tap 0 meets the
+delayed sample ``n - 511`` at the subtraction, and ``P`` the stages after the
+subtraction, the latency is ``L + 511 + P``. The first sample that a pulse
+changes leaves ``L + P = 31`` cycles after its peak sample was taken, against
+the specification's 32.
+
+================================================  ======
+detection stage                                   cycles
+================================================  ======
+input register                                    1
+power and square root                             5
+threshold, local maximum and window               2
+normalisation and reciprocal                      5
+coefficient                                       3
+allocation and start                              2
+address, SRAM read, read register                 2
+conjugation, complex multiply, rounding           3
+transport and generator sum                       5
+subtraction and saturation (part of ``P``)        2
+output register (part of ``P``)                   1
+``L + P``                                         31
+================================================  ======
+
+The RTL may move a stage between rows as long as the total stays 31. The
+delay line holds the rest: sample ``n`` is written at address ``n mod 1024``
+and read back ``D_dl`` cycles later, where ``D_dl`` is 542 less the registers
+on the composite path outside the macro. The RTL gives ``D_dl`` as a named
+constant.
+
+For the first 542 cycles after reset, ``cout_tvalid`` is low and
+``cout_tdata`` is zero, because the delay line holds no sample written since
+reset.
+
+Rebuild and burst sequencing
+----------------------------
+
+A hop-set packet loads the shadow hop set. The rebuild copies it into working
+registers when it starts, so the next packet cannot change a rebuild in
+progress.
+
+Let ``t_h`` be the edge that accepts a hop set's last word and ``t_w`` the
+edge of the latest swapping strobe (or no constraint if none since reset). The
+rebuild starts at the first edge ``e >= t_h + 1`` with ``e >= t_w + 1,100``,
+and the pulse is armed 1,589 cycles later: ``stat_armed`` is first sampled
+high at edge ``e + 1,589``. Under the interface rule (hop set in the guard
+period) ``e = t_h + 1`` and the hop set is armed exactly 1,590 cycles after
+its last word, within the specification's 1,600. A start later than
+``t_h + 1`` sets the ``late_arm`` flag.
+
+The 1,100 cycles cover the 1,023 reads of a generator started just before the
+swap on the half that became inactive, plus the detection pipeline, so the
+rebuild never writes a half that a generator reads.
+
+The rebuild itself: the working hop set is copied, ``G[511]`` is read, ``D``
+and its reciprocal are formed, and each lane computes ``A_c`` for its three
+carriers. Then each lane takes carriers ``l``, ``l + 4`` and ``l + 8`` in turn,
+one a cycle, so every tap needs three cycles and the 512 taps 1,536. The
+carrier tree adds the four lanes and accumulates the three cycles, and one
+broadcast bus writes the tap to port A of every pulse buffer, into the
+inactive half. Of the 1,589 cycles, 1,536 issue taps and the rest are the
+copy, the reciprocal, the pipeline fill and the broadcast registers, padded to
+the fixed count.
+
+At each edge the events are taken in this order:
+
+1. A strobe swaps the halves when the pulse is armed at that edge
+   (``stat_armed`` sampled high), clears armed and records ``t_w``. A strobe
+   with nothing armed changes no half and sets ``strobe_unarmed``. Either way
+   the shadow settings become active.
+2. A rebuild whose start condition holds starts and clears armed, so a strobe
+   never swaps in a half being written, and a later hop set replaces an armed
+   one.
+
+A strobe in the cycle in which armed rises therefore swaps.
+
+Packets and the rebuild share the packet port as the interface description
+gives: from a hop set's last word until it is armed, refused or reported as
+zero weight, ``pkt_tready`` is low and the words accepted in the cycles before
+it fell wait in the skid buffer. Nothing reaches the prototype store or the
+shadow hop set during a rebuild.
+
+The prototype-loaded flag is cleared by reset and by the first tap that a
+prototype packet writes, and set by the last word of a prototype packet that
+passes the length check. A hop set that arrives with the flag clear is refused
+and sets ``hop_refused``.
+
+Memories
+--------
+
+===============================  ================================  =========  ==============================================
+instance                         macro                             count      use
+===============================  ================================  =========  ==============================================
+``g_gen[k].u_pulse_buffer``      RM_IHPSG13_2P_1024x32_c2_bm_bist  ``NUM_GEN``  words 0 to 511 are half 0, 512 to 1,023 half 1;
+                                                                              port A written by the rebuild, port B read by
+                                                                              generator ``k``; tap word ``SI`` in [15:0],
+                                                                              ``SQ`` in [31:16]
+``u_delay_line.u_sram``          RM_IHPSG13_2P_1024x32_c2_bm_bist  1          circular buffer, port A writes, port B reads
+``u_prototype_store``            RM_IHPSG13_1P_512x16_c2_bm_bist   1          ``G[0]`` to ``G[511]``, written by prototype
+                                                                              packets, read by the rebuild
+===============================  ================================  =========  ==============================================
+
+The macros have no collision handling. The design never lets the two ports of
+one macro meet on an address and never writes the prototype store during a
+rebuild, and the wrappers assert both. Each macro's ``A_DLY`` and ``B_DLY``
+are tied to 1, the BIST inputs are tied off with ``*_BIST_EN`` low, and the
+enables are held low when idle and whenever ``scan_mode`` is high, so a scan
+shift never writes a macro. Every read is captured in a register at the
+macro's pins, because the macros' clock-to-output is about 7.5 ns at the slow
+corner. Address, data and enables come straight from registers.
+
+SRAM contents are not trusted after any reset: the prototype-loaded flag
+guards the store, no generator starts before a pulse is swapped in, and the
+output is held at zero until the delay line has been written.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through the two-stage
+synchronizer ``cfr_reset_sync``. A reset returns every control register to
+its reset value: no packet in progress, no settings but the reset values, no
+prototype, nothing armed, no pulse active, every generator free and every flag
+clear. Words of a packet cut by the reset are not remembered, and a packet
+that resumes after it fails the header check and is discarded up to its last
+word.
+
+The minimum reset is four cycles of ``clk`` with ``rst_n`` low. Assertion
+clears the control registers at once. The four cycles let the synchronizer
+settle and drive the macros' enables low for at least one edge before the
+release. Datapath registers without a reset are flushed by the valid bits
+that travel with them, and the output stays at zero until 542 cycles after
+the release.
+
+No port accepts a transfer in reset: ``cin_tready`` and ``pkt_tready`` are low
+while ``rst_n`` is low and until the synchronizer releases, and are first
+sampled high at the third edge after ``rst_n`` is sampled high.
+
+Clocking and test
+-----------------
+
+One clock, ``clk``, enters at the south-west corner. The clock tree starts
+with a trunk on Metal4 and Metal5 from the pin to a tap at the centre of the
+logic band. Clock gates (``cfr_clock_gate`` on ``sg13g2_slgcp_1``) stop each
+idle generator and the rebuild engine. Their test enable is ``scan_en``. A
+generator's gate is open while it is busy or any of its stages holds a valid
+tap. The SRAM clock pins stay on the ungated tree, and their enables save the
+power.
+
+Full scan uses eight chains of about equal length, stitched by location after
+placement. In ``scan_mode`` the reset synchronizer is bypassed, so the tester
+drives the reset directly and a shift never resets a flop, and every SRAM
+enable is held low.
+
+==========  ==========  ==============  =====================================
+mode        clock       ``scan_mode``   ``scan_en``
+==========  ==========  ==============  =====================================
+``func``    8.928 ns    0               0
+``shift``   40 ns       1               1
+==========  ==========  ==============  =====================================
+
+Prototype derivation
+--------------------
+
+To be completed with the model.
+
+Floorplan
+---------
+
+To be completed with the flow.
