@@ -129,9 +129,10 @@ margin. Under that rule the pulse is armed, with ``stat_armed`` first sampled
 high, exactly 1,590 edges after the edge that accepted the hop set's last
 word.
 
-A hop set sent earlier than 1,100 edges after the swap waits for the old half
-to drain: its rebuild starts at the swap's edge plus 1,100, it is armed 1,589
-edges after that, and it sets ``late_arm``.
+A hop set whose last word is accepted before the swap's edge plus 1,099
+waits for the old half to drain: its rebuild starts at the swap's edge plus
+1,100, it is armed 1,589 edges after that, and it sets ``late_arm``. The rule's
+1,100 edges leave one edge of margin over that.
 
 ``pkt_tready`` falls within two edges of a hop set's last word and is low until
 the hop set is armed, refused or reported as zero weight. It is sampled high
@@ -160,8 +161,10 @@ bit           flag                  set by
 6             ``late_arm``          a hop set whose rebuild waited for the old half to drain
 ============  ====================  ==========================================================
 
-``stat_armed`` is high from the edge given under Rebuild timing until the
-strobe that swaps the pulse in, or until a later hop set's rebuild starts.
+``stat_armed`` is first sampled high at the edge given under Rebuild timing.
+It is sampled low again from two edges after the strobe that swaps the pulse
+in (the strobe's edge plus 2), or from two edges after a later hop set's
+rebuild starts.
 ``stat_rebuilding`` is high from the hop set's last word until it is armed,
 refused or reported. ``stat_proto_loaded`` shows the prototype-loaded flag.
 ``stat_gen_busy[k]`` is high while generator ``k`` issues taps.
@@ -179,7 +182,7 @@ strobe with nothing armed                   no swap; the old pulse plays on; ``s
                                             shadow settings still become active
 strobe at the edge at which ``stat_armed``  swaps: armed counts from that edge
 is first sampled high
-hop set less than 1,100 edges after a       waits for the drain, arms 1,589 edges after swap + 1,100, sets
+hop set less than 1,099 edges after a       waits for the drain, arms 1,589 edges after swap + 1,100, sets
 swapping strobe                             ``late_arm``
 hop set whose last word comes at the        the strobe is taken first; if it swaps, the rebuild waits 1,100
 strobe's edge                               edges from it and sets ``late_arm``; if not, the rebuild starts

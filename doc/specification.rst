@@ -261,7 +261,9 @@ above the effective threshold:
 
 ``T`` is the threshold, ``M`` the margin and ``H`` the hold-off length, all
 from the settings. Each marked peak opens a window that covers the next ``H``
-samples and sets ``B`` to its magnitude. ``H = 0`` gives no window. The window
+samples and sets ``B`` to its magnitude. A peak opens its window whether or
+not it starts a generator (a dropped peak, or one before any pulse is swapped
+in, opens one too), and a strobe neither opens nor closes a window. ``H = 0`` gives no window. The window
 stops one crest from starting a pulse at each of its rounding maxima. A
 maximum inside the window that exceeds the last peak by more than the margin
 starts a pulse that removes only its excess over that peak, because the
@@ -464,7 +466,69 @@ mode        clock       ``scan_mode``   ``scan_en``
 Prototype derivation
 --------------------
 
-To be completed with the model.
+The prototype is the principal pulse ``C0`` of the Laurent decomposition of
+binary GMSK with ``BT = 0.3`` and modulation index ``h = 1/2`` ("An M-ary
+Continuous Phase Modulated System with Coherent Detection and Frequency Domain
+Equalization", Chapter 3, Full Decomposition). Time is in symbols of
+``T = 48/13 us`` (270.833 kbaud).
+
+The Gaussian frequency pulse is truncated to ``L = 4`` symbols and rescaled so
+that the phase pulse ends at 1/2::
+
+    s    = sqrt(ln 2) / (2*pi*0.3)
+    g(t) = (Phi((t + 1/2) / s) - Phi((t - 1/2) / s)) / 2      for |t| <= 2, else 0
+    q(t) = a * (integral of g from -2 to t - 2)               for 0 <= t <= 4
+    a    = 1 / (2 * integral of g from -2 to 2)               (1.00008)
+
+``Phi`` is the standard normal distribution function. The cut removes 0.008%
+of the pulse area. With ``L = 3`` it would remove 0.36% and move the final
+taps by up to 16 LSB, while a six-symbol pulse gives the same taps as
+``L = 4`` within 1 LSB.
+
+For ``h = 1/2`` the decomposition gives::
+
+    u(t)  = sin(pi * q(t))                          for 0 <= t <= 4
+    u(t)  = u(8 - t)                                for 4 < t <= 8
+    C0(t) = u(t) * u(t + 1) * u(t + 2) * u(t + 3)   for 0 <= t <= 5, else 0
+
+``C0`` is symmetric about ``t = 2.5``. At 112 MHz a symbol is
+``112 * 48 / 13 = 413.54`` samples, and tap ``n`` lies at::
+
+    t[n] = 2.5 + (n - 511) / 413.54
+
+so ``G[511]`` falls on the pulse centre and the 1,023 taps cover 1.236 symbols
+either side of it. There ``C0`` is still 12.3% of its peak. The pulse is
+therefore tapered by a raised cosine over the whole half length::
+
+    w[n] = (1 + cos(pi * (n - 511) / 512)) / 2
+
+which reaches zero one tap beyond each end. The spectra of the possible
+tapers, computed at 112 MHz from the unquantised taps, are:
+
+==========================  ==============  ==============  ================  ================
+taps                        energy within   energy beyond   largest sidelobe  half-power
+                            200 kHz         300 kHz         from 400 kHz      width
+==========================  ==============  ==============  ================  ================
+whole pulse, not windowed   0.9999          5.5e-7          -72.9 dB          120 kHz
+1,023, no taper             0.9983          1.1e-3          -35.6 dB          129 kHz
+1,023, outer half tapered   0.9938          9.6e-4          -31.2 dB          150 kHz
+1,023, whole half tapered   0.9946          2.0e-5          -64.3 dB          185 kHz
+==========================  ==============  ==============  ================  ================
+
+A taper over the outer half only shortens the pulse and leaves its sidelobes
+where the cut put them. The full taper keeps them more than 60 dB down from
+400 kHz on, so the cancellation noise stays out of the channels two or more
+away from each carrier. Its cost is a main lobe about half as wide again,
+which still holds 99.5% of the energy within 200 kHz.
+
+The taps are normalised to the centre and rounded to 16 bits::
+
+    G[n] = floor(32767 * C0(t[n]) * w[n] / C0(2.5) + 1/2)     for n = 0 to 511
+
+so ``G[511] = 32767``, and the table rises without a dip from ``G[0] = 0``
+through ``G[128] = 1681``, ``G[256] = 10736`` and ``G[384] = 25422``.
+``G[0]`` to ``G[2]`` are zero. ``model/prototype.py`` computes the table and
+the figures above.
 
 Floorplan
 ---------
