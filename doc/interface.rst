@@ -9,32 +9,32 @@ value that the receiving flop takes at that edge.
 Ports
 -----
 
-==================  =====  ==============  ======  =========================================================
-port                dir    width           edge    function
-==================  =====  ==============  ======  =========================================================
-``clk``             in     1               south   112 MHz clock, within 60 um of the south-west corner
-``rst_n``           in     1               south   block reset, active low, asynchronous assertion
-``cin_tdata``       in     32              west    composite sample, I in [15:0], Q in [31:16], signed Q1.15
-``cin_tvalid``      in     1               west    sample valid
-``cin_tready``      out    1               west    high whenever the block is out of reset
-``cout_tdata``      out    32              east    peak-cancelled sample, same format
-``cout_tvalid``     out    1               east    sample valid
-``cout_tready``     in     1               east    predistorter ready, monitored only
-``pkt_tdata``       in     32              north   packet word
-``pkt_tvalid``      in     1               north   word valid
-``pkt_tlast``       in     1               north   last word of a packet
-``pkt_tready``      out    1               north   packet port ready
-``burst_strobe``    in     1               north   one-cycle pulse at each burst boundary
-``stat_armed``      out    1               north   a new pulse is armed and waits for a strobe
-``stat_rebuilding`` out    1               north   a hop set is accepted and not yet armed
-``stat_proto_loaded`` out  1               north   the prototype-loaded flag
-``stat_gen_busy``   out    ``NUM_GEN``     north   bit ``k``: generator ``k`` is issuing taps
-``stat_flags``      out    7               north   sticky event flags, see Status
-``scan_en``         in     1               south   scan shift enable, test enable of the clock gates
-``scan_mode``       in     1               south   test mode
-``scan_in``         in     8               south   scan chain inputs
-``scan_out``        out    8               south   scan chain outputs
-==================  =====  ==============  ======  =========================================================
+======================  =====  ==============  ======  =========================================================
+port                    dir    width           edge    function
+======================  =====  ==============  ======  =========================================================
+``clk``                 in     1               south   112 MHz clock, within 60 um of the south-west corner
+``rst_n``               in     1               south   block reset, active low, asynchronous assertion
+``cin_tdata``           in     32              west    composite sample, I in [15:0], Q in [31:16], signed Q1.15
+``cin_tvalid``          in     1               west    sample valid
+``cin_tready``          out    1               west    high whenever the block is out of reset
+``cout_tdata``          out    32              east    peak-cancelled sample, same format
+``cout_tvalid``         out    1               east    sample valid
+``cout_tready``         in     1               east    predistorter ready, monitored only
+``pkt_tdata``           in     32              north   packet word
+``pkt_tvalid``          in     1               north   word valid
+``pkt_tlast``           in     1               north   last word of a packet
+``pkt_tready``          out    1               north   packet port ready
+``burst_strobe``        in     1               north   one-cycle pulse at each burst boundary
+``stat_armed``          out    1               north   a new pulse is armed and waits for a strobe
+``stat_rebuilding``     out    1               north   a hop set is accepted and not yet armed
+``stat_proto_loaded``   out    1               north   the prototype-loaded flag
+``stat_gen_busy``       out    ``NUM_GEN``     north   bit ``k``: generator ``k`` is issuing taps
+``stat_flags``          out    7               north   sticky event flags, see Status
+``scan_en``             in     1               south   scan shift enable, test enable of the clock gates
+``scan_mode``           in     1               south   test mode
+``scan_in``             in     8               south   scan chain inputs
+``scan_out``            out    8               south   scan chain outputs
+======================  =====  ==============  ======  =========================================================
 
 In functional use ``scan_en`` and ``scan_mode`` are held low.
 
@@ -158,16 +158,19 @@ bit           flag                  set by
 3             ``packet_error``      a packet that failed the check
 4             ``hop_refused``       a hop set while the prototype-loaded flag was clear
 5             ``zero_weight``       a hop set whose weights sum to zero, or with ``G[511] <= 0``
-6             ``late_arm``          a hop set whose rebuild waited for the old half to drain
+6             ``late_arm``          a hop set whose rebuild waits for the old half to drain (set
+                                    when the wait is decided, at the hop set's last word)
 ============  ====================  ==========================================================
 
 ``stat_armed`` is first sampled high at the edge given under Rebuild timing.
-It is sampled low again from two edges after the strobe that swaps the pulse
-in (the strobe's edge plus 2), or from two edges after a later hop set's
-rebuild starts.
-``stat_rebuilding`` is high from the hop set's last word until it is armed,
-refused or reported. ``stat_proto_loaded`` shows the prototype-loaded flag.
-``stat_gen_busy[k]`` is high while generator ``k`` issues taps.
+It is first sampled low at the second edge after the strobe that swaps the
+pulse in, and at the edge after a later hop set's rebuild starts. A second
+strobe at the edge after a swapping strobe does not swap.
+``stat_rebuilding`` is high from the hop set's last word until it is armed.
+For a refused or zero-weight hop set it is sampled high at the second edge
+after the last word only. ``stat_proto_loaded`` shows the prototype-loaded flag.
+``stat_gen_busy[k]`` is first sampled high at edge ``t + 18`` for a peak
+taken at edge ``t``, and stays high for exactly 1,023 edges.
 
 Where requests meet
 -------------------

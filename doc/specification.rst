@@ -74,7 +74,7 @@ nearest integer::
     k = floor(sqrt(S))            (integer square root, at most 46340)
     m = k + (S - k*k > k ? 1 : 0)
 
-``m`` needs 17 bits because ``(-32768, -32768)`` gives 46341. The square root
+``m`` needs 16 bits unsigned, because ``(-32768, -32768)`` gives 46,341. The square root
 cannot fall exactly on a half, so the rounding has no tie. The hardware may
 compute ``k`` by any exact method (the detector uses a restoring square root).
 
@@ -108,7 +108,9 @@ For a peak ``x = (I, Q)`` of magnitude ``m`` and an effective threshold
 
 The coefficient ``c = (cI, cQ)`` is in Q1.15. Its components never exceed a
 sample's, but its magnitude reaches ``sqrt(2) - T``, so the generator output
-carries an integer bit.
+carries an integer bit. Because ``T_e < m``, ``F`` never exceeds ``2^16``, and
+``cI`` and ``cQ`` always fit 16 bits, so the clamp and the saturations above
+never act. The RTL leaves them out.
 
 Pulse taps
 ~~~~~~~~~~
@@ -203,7 +205,8 @@ second half at full width (because ``-(-32768)`` does not fit 16 bits)::
     gI = sat(rnd(yI, 13), 20)
     gQ = sat(rnd(yQ, 13), 20)
 
-``g`` is in Q2.17, 20 bits signed. A generator with no valid tap outputs zero.
+``g`` is in Q2.17, 20 bits signed, and never saturates. A generator with no
+valid tap outputs zero.
 
 Reduction
 ~~~~~~~~~
@@ -223,7 +226,7 @@ quantity                       bits     why
 =============================  =======  ==================================================
 sample I, Q                    16       Q1.15 at the ports
 power ``S``                    32       ``2 * 2^30``
-magnitude ``m``                17       46,341 for ``(-1, -1)``
+magnitude ``m``                16       46,341 for ``(-1, -1)``, unsigned
 threshold ``T``, margin        16       a magnitude below full scale
 reciprocal ``Y``               17       ``2^16 < Y < 2^17``
 ``1 - T/m``                    17       Q0.16, up to ``2^16``
@@ -259,11 +262,15 @@ above the effective threshold:
 - outside a hold-off window: ``m[n] > T``, with ``T_e = T``;
 - inside a hold-off window: ``m[n] > B + M``, with ``T_e = B``.
 
+The sample before the first one after reset counts as ``(0, 0)``.
+
 ``T`` is the threshold, ``M`` the margin and ``H`` the hold-off length, all
 from the settings. Each marked peak opens a window that covers the next ``H``
 samples and sets ``B`` to its magnitude. A peak opens its window whether or
 not it starts a generator (a dropped peak, or one before any pulse is swapped
-in, opens one too), and a strobe neither opens nor closes a window. ``H = 0`` gives no window. The window
+in, opens one too), and a strobe neither opens nor closes a window. The
+window's length is the ``H`` in force for the peak that opens it, and the
+margin is the ``M`` in force for the sample being tested. ``H = 0`` gives no window. The window
 stops one crest from starting a pulse at each of its rounding maxima. A
 maximum inside the window that exceeds the last peak by more than the margin
 starts a pulse that removes only its excess over that peak, because the
@@ -310,32 +317,36 @@ subtraction, the latency is ``L + 511 + P``. The first sample that a pulse
 changes leaves ``L + P = 31`` cycles after its peak sample was taken, against
 the specification's 32.
 
-================================================  ======
-detection stage                                   cycles
-================================================  ======
-input register                                    1
-power and square root                             5
-threshold, local maximum and window               2
-normalisation and reciprocal                      5
-coefficient                                       3
-allocation and start                              2
-address, SRAM read, read register                 2
-conjugation, complex multiply, rounding           3
-transport and generator sum                       5
-subtraction and saturation (part of ``P``)        2
-output register (part of ``P``)                   1
-``L + P``                                         31
-================================================  ======
+=========================================================  ======  ================
+stage                                                      cycles  edges
+=========================================================  ======  ================
+input register                                             1       ``t``
+power and square root                                      6       ``t+1`` to ``t+6``
+normalisation, threshold, local maximum and window         2       ``t+7``, ``t+8``
+reciprocal                                                 4       ``t+9`` to ``t+12``
+coefficient                                                3       ``t+13`` to ``t+15``
+allocation and start                                       1       ``t+16``
+address, SRAM read, read register                          3       ``t+17`` to ``t+19``
+conjugation, complex multiply, rounding                    2       ``t+20``, ``t+21``
+generator sum, subtraction, rounding and saturation        5       ``t+22`` to ``t+26``
+transport toward the east edge                             3       ``t+27`` to ``t+29``
+output register                                            1       ``t+30``
+``L + P``                                                  31
+=========================================================  ======  ================
 
-The RTL may move a stage between rows as long as the total stays 31. The
-delay line holds the rest: sample ``n`` is written at address ``n mod 1024``
-and read back ``D_dl`` cycles later, where ``D_dl`` is 542 less the registers
-on the composite path outside the macro. The RTL gives ``D_dl`` as a named
-constant.
+The edges are those at which each stage's registers load for tap 0 of the
+peak taken at edge ``t``. The local maximum waits for the magnitude of the
+next sample, one edge behind. The delay line holds the rest. Sample ``n``,
+taken at edge ``t``, is written at address ``n mod 1024`` (counting from the
+first sample after reset) at edge ``t + 2`` and read at edge ``t + 531``, so
+the read address trails the write address by ``D_dl = 529``. The other 13
+edges are registers on the composite path: two before the macro, the read
+register, the reduction, the transport registers and the output register.
 
-For the first 542 cycles after reset, ``cout_tvalid`` is low and
-``cout_tdata`` is zero, because the delay line holds no sample written since
-reset.
+If ``rst_n`` is first sampled high at edge ``r``, the sample taken at edge
+``r + 3`` is the first to leave. ``cout_tvalid`` is low and ``cout_tdata`` is
+zero through edge ``r + 544``, because the delay line holds no sample written
+since reset.
 
 Rebuild and burst sequencing
 ----------------------------
@@ -357,8 +368,9 @@ The 1,100 cycles cover the 1,023 reads of a generator started just before the
 swap on the half that became inactive, plus the detection pipeline, so the
 rebuild never writes a half that a generator reads.
 
-The rebuild itself: the working hop set is copied, ``G[511]`` is read, ``D``
-and its reciprocal are formed, and each lane computes ``A_c`` for its three
+The rebuild itself: the working hop set is copied, ``D`` is formed from a
+copy of ``G[511]`` kept when the prototype's word 511 was written, its
+reciprocal is formed, and each lane computes ``A_c`` for its three
 carriers. Then each lane takes carriers ``l``, ``l + 4`` and ``l + 8`` in turn,
 one a cycle, so every tap needs three cycles and the 512 taps 1,536. The
 carrier tree adds the four lanes and accumulates the three cycles, and one
@@ -367,10 +379,14 @@ inactive half. Of the 1,589 cycles, 1,536 issue taps and the rest are the
 copy, the reciprocal, the pipeline fill and the broadcast registers, padded to
 the fixed count.
 
+A refused or zero-weight hop set is decided at its last word. It starts no
+rebuild, never waits and leaves armed as it was.
+
 At each edge the events are taken in this order:
 
-1. A strobe swaps the halves when the pulse is armed at that edge
-   (``stat_armed`` sampled high), clears armed and records ``t_w``. A strobe
+1. A strobe swaps the halves when the pulse is armed at that edge, that is,
+   when ``stat_armed`` is sampled high and no strobe swapped at the previous
+   edge. It clears armed and records ``t_w``. A strobe
    with nothing armed changes no half and sets ``strobe_unarmed``. Either way
    the shadow settings become active.
 2. A rebuild whose start condition holds starts and clears armed, so a strobe
@@ -393,17 +409,28 @@ and sets ``hop_refused``.
 Memories
 --------
 
-===============================  ================================  =========  ==============================================
-instance                         macro                             count      use
-===============================  ================================  =========  ==============================================
-``g_gen[k].u_pulse_buffer``      RM_IHPSG13_2P_1024x32_c2_bm_bist  ``NUM_GEN``  words 0 to 511 are half 0, 512 to 1,023 half 1;
-                                                                              port A written by the rebuild, port B read by
-                                                                              generator ``k``; tap word ``SI`` in [15:0],
-                                                                              ``SQ`` in [31:16]
-``u_delay_line.u_sram``          RM_IHPSG13_2P_1024x32_c2_bm_bist  1          circular buffer, port A writes, port B reads
-``u_prototype_store``            RM_IHPSG13_1P_512x16_c2_bm_bist   1          ``G[0]`` to ``G[511]``, written by prototype
-                                                                              packets, read by the rebuild
-===============================  ================================  =========  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - use
+   * - ``g_gen[k].u_pulse_buffer``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - ``NUM_GEN``
+     - words 0 to 511 are half 0, 512 to 1,023 half 1; port A written by the
+       rebuild, port B read by generator ``k``; ``SI`` in [15:0], ``SQ`` in
+       [31:16]
+   * - ``u_delay_line.u_sram``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 1
+     - circular buffer, port A writes, port B reads
+   * - ``u_prototype_store``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 1
+     - ``G[0]`` to ``G[511]``, written by prototype packets, read by the
+       rebuild
 
 The macros have no collision handling. The design never lets the two ports of
 one macro meet on an address and never writes the prototype store during a
