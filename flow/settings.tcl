@@ -1,0 +1,73 @@
+# design
+set design cfr
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set tech_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set pulse_buffer_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set prototype_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram_masters [list $pulse_buffer_master $prototype_master]
+set slow_libs [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set sdc_file constraints/cfr.sdc
+
+# floorplan
+set die_width 3172.0
+set die_height 1982.5
+set core_margin 15.0
+set site CoreSite
+set target_utilization 56.0
+set utilization_tolerance 1.0
+
+# macro placement
+set macro_halo 20.0
+set buffer_spacing 30.0
+set north_channel 50.0
+set clock_channel 80.0
+set scan_channel 100.0
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_signal_layer Metal5
+set tracks {
+    Metal1 0.0 0.48 0.0 0.42
+    Metal2 0.0 0.48 0.0 0.42
+    Metal3 0.0 0.48 0.0 0.42
+    Metal4 0.0 0.48 0.0 0.42
+    Metal5 0.0 0.48 0.0 0.42
+    TopMetal1 1.64 2.28 1.64 2.28
+}
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set clock_pin_offset 30.0
+set reset_pin_offset 40.0
+
+# power grid
+set rail_width 0.44
+set strap_metal5_width 2.2
+set strap_metal5_pitch 75.6
+set strap_metal5_offset 18.9
+set strap_topmetal1_width 6.0
+set strap_topmetal1_pitch 100.0
+set strap_topmetal1_offset 25.0
+
+# scan
+set scan_chain_count 8
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set synchronizer_pattern *u_reset_sync*
+
+# placement
+set place_density 0.68
+set place_seed 1
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*}
+set thread_count 8

@@ -1,0 +1,33 @@
+Runs
+====
+
+Every run that decided something about the floorplan or the flow has a record
+beside this file, and one row below. A run names its RTL by the commit that
+holds it, or, for runs made while the RTL was still being written, by the first
+six digits of ``sha256sum rtl/*.v | sha256sum``. Slacks are from the layout
+mode of the constraints (``scan_en`` and ``scan_mode`` free) at the slow corner
+with 5% derates and 0.27 ns setup uncertainty, on ideal clocks and wires
+estimated from the placement. Hold is not judged before the clock tree, and
+nothing was routed, so no route overflow or DRC count exists yet. The overflow
+column gives the density overflow at the end of global placement.
+
+=============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
+run                            RTL      NUM_GEN  stage reached       WNS (ns)  TNS (ns)  overflow  DRC      area
+=============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
+`first_synthesis`_             12eacf   8        synthesis           +0.17     n/a       n/a       n/a      100,890 cells, 3.857 mm2 with SRAM
+`grid_metal5`_                 b2f216   8        floorplan (failed)  n/a       n/a       n/a       n/a      die 3,172 x 1,982.5 um
+`die`_                         b2f216   8        detailed placement  +0.31     0.00      0.0991    not run  die 3,200 x 2,000 um, 46.16%
+`die`_                         b2f216   8        detailed placement  +0.32     0.00      0.0995    not run  die 3,172 x 1,982.5 um, 47.55%
+`num_gen`_                     412e9c9  7        detailed placement  +0.31     0.00      0.0990    not run  100,457 placed cells, 41.73%
+`num_gen`_                     412e9c9  8        detailed placement  +0.34     0.00      0.0985    not run  106,580 placed cells, 47.33%
+`num_gen`_                     412e9c9  9        synthesis           +0.27     n/a       n/a       n/a      103,250 cells, 4.191 mm2 with SRAM
+=============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
+
+Synthesis slacks are the synthesis tool's own estimate of the layout. The
+picture ``placed.png`` is written by ``make picture`` from the last placed DEF,
+here that of RTL 412e9c9 at eight generators.
+
+.. _first_synthesis: first_synthesis.rst
+.. _num_gen: num_gen.rst
+.. _grid_metal5: grid_metal5.rst
+.. _die: die.rst
