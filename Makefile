@@ -34,7 +34,7 @@ synth: $(FLOW_DIR)/synth.v
 
 # floorplan, macros, pins, scan flops and power grid
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth.v $(SDC) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
-	flow/pins.tcl flow/scan_replace.tcl flow/power_grid.tcl
+	flow/pins.tcl flow/scan_replace.tcl flow/read_registers.tcl flow/power_grid.tcl
 $(FLOW_DIR)/stamps/floorplan: FORCE $(FLOW_DIR)/synth.v | $(FLOW_DIR)/stamps
 	$(call stamp,$(TOOL_VERSIONS),$(FLOORPLAN_INPUTS))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/stamps/floorplan
@@ -87,6 +87,7 @@ check-floorplan-fails: $(FLOW_DIR)/placed.def
 		--floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/placed.def > $(FLOW_DIR)/check_bad.log 2>&1
 	grep -q "FAIL routing layers" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL keep-outs" $(FLOW_DIR)/check_bad.log
+	grep -q "FAIL die" $(FLOW_DIR)/check_bad.log
 	@echo "check_floorplan fails on tests/cases/floorplan_bad_settings.tcl, as it must"
 
 FORCE:

@@ -560,4 +560,69 @@ the figures above.
 Floorplan
 ---------
 
-To be completed with the flow.
+The floorplan is drawn for ``NUM_GEN`` = 8. The die is 3,040 um by 1,900 um
+(5.776 mm2, 1.6:1, long side east-west) and the core lies 15 um inside it,
+snapped to the rows: x from 15.36 to 3,024.96 um and y from 15.12 to
+1,882.44 um. Rows are of ``CoreSite`` (0.48 um by 3.78 um). Every macro
+stands on a site of the rows, and so on the kit's 5 nm manufacturing grid.
+The layout's scripts find macros, registers, ports and nets by query and place
+the ``NUM_GEN`` pulse buffers half in each row.
+
+=============================  ===========  =====================================================
+region                         orientation  contents, west to east
+=============================  ===========  =====================================================
+north row, flush with the      N            pulse buffers 0 and 1, the 100 um north channel,
+core's top edge                             pulse buffers 2 and 3, 30 um between buffers
+south row, flush with the      FS           the 80 um clock channel, pulse buffers 4 and 5, the
+core's bottom edge                          100 um scan channel, pulse buffers 6 and 7
+west end of the band           W            the delay line, centred in the band's height
+logic band, below the north    N            the prototype store, centred on the channel and
+channel                                     halfway down to the band's centre
+=============================  ===========  =====================================================
+
+The pins of a pulse buffer face the band. The band between the rows is 1,099
+um high, so the delay line leaves 204 um below it and 207 um above it, about
+165 um of rows beyond the halos, for generators 4 and 0 against their
+buffers' pins. The prototype store is written by the packet port, which lies
+between the north channel and the store, and read by the rebuild engine south
+of its pins. Every SRAM read register is placed on the first row outside the
+halo, opposite its data pin, before placement and is kept there.
+
+Every macro has a 20 um halo with no rows. The north channel carries a
+placement blockage, so that the north pins' wires reach the band. The clock
+and scan channels carry blockages for global placement only, since the clock
+trunk and the scan port buffers are placed there later.
+
+=====================================  ======  ======================================  =========
+ports                                  edge    place                                   layer
+=====================================  ======  ======================================  =========
+``clk``, ``rst_n``                     south   x = 30 um and 40 um, in the clock       Metal2
+                                               channel
+``scan_*``                             south   the scan channel                        Metal2
+``pkt_*``, ``burst_strobe``,           north   the north channel                       Metal2
+``stat_*``
+``cin_*``                              west    between the south row's halo and the    Metal3
+                                               delay line's
+``cout_*``                             east    over the band's height                  Metal3
+=====================================  ======  ======================================  =========
+
+Signals route on Metal1 to Metal5. The power grid has Metal1 rails, 6 um
+TopMetal1 straps running north-south at a pitch of 100 um, which are the
+block's supply pins, and 2.2 um Metal5 straps at a pitch of 75.6 um over the
+upright SRAMs, which cross their Metal4 supply pins. The delay line, turned
+W, has horizontal Metal4 supply pins, which are joined from TopMetal1
+through Metal5. Metal5 straps run over the SRAMs only, because over the rows
+they would cut off the rails' via stacks under them. Nothing is drawn on
+TopMetal2. ``VDDARRAY!`` is joined to ``VDD``.
+
+The die is derived from the first synthesis. Utilization is the standard-cell
+area after the scan swap over the rows that the macros, their halos and the
+north channel's blockage leave free. The cells of RTL 412e9c9 take
+1.618 mm2, so 56% needs 2.890 mm2 of free rows. The macros with their halos
+and the blockage take 2.732 mm2 of the core, so the core needs about
+5.62 mm2. The south row, at 2,982 um, sets the least core width, and a die of
+1.6:1 then gains about 3,600 um2 of free rows for each micron of width. The
+die of 3,040 um by 1,900 um has 2.888 mm2 of free rows, and a starting
+utilization of 56.05%. The project's floorplan check measures utilization,
+die, pin sides, macro orientation, keep-outs and routing layers on every
+placed layout, with a tolerance of one point on utilization.

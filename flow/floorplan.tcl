@@ -32,6 +32,7 @@ source flow/pins.tcl
 
 # scan flops go in before the grid, since swapping masters later crashes on IHP
 source flow/scan_replace.tcl
+source flow/read_registers.tcl
 
 source flow/power_grid.tcl
 

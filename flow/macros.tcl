@@ -62,7 +62,7 @@ proc halves {items} {
     list [lrange $items 0 [expr {$west_count - 1}]] [lrange $items $west_count end]
 }
 
-# north row, pins facing south
+# north row, pins facing south, with the channel for the north pins between its halves
 lassign [halves $north_buffers] north_west north_east
 set north_y [grid_y [expr {$core_y1 - $buffer_height}]]
 set x $core_x0
@@ -70,13 +70,8 @@ foreach inst $north_west {
     put_macro $inst [grid_x $x] $north_y R0
     set x [expr {[grid_x $x] + $buffer_width + $buffer_spacing}]
 }
-set north_channel_west [list [expr {$x - $buffer_spacing}] [expr {$x - $buffer_spacing + $north_channel}]]
-set x [lindex $north_channel_west 1]
-set store_y [grid_y [expr {$core_y1 - $store_height}]]
-put_macro $prototype_store [grid_x $x] $store_y R0
-set x [expr {[grid_x $x] + $store_width}]
-set north_channel_east [list $x [expr {$x + $north_channel}]]
-set x [lindex $north_channel_east 1]
+set north_channel_span [list [expr {$x - $buffer_spacing}] [expr {$x - $buffer_spacing + $north_channel}]]
+set x [lindex $north_channel_span 1]
 foreach inst $north_east {
     put_macro $inst [grid_x $x] $north_y R0
     set x [expr {[grid_x $x] + $buffer_width + $buffer_spacing}]
@@ -99,12 +94,23 @@ foreach inst $south_east {
     put_macro $inst [grid_x $x] $south_y MX
     set x [expr {[grid_x $x] + $buffer_width + $buffer_spacing}]
 }
+if {$x - $buffer_spacing > $core_x1} {
+    error "macros.tcl: the south row is [expr {$x - $buffer_spacing - $core_x1}] um too long"
+}
 
 # delay line at the west end of the band, pins facing east, centred in the band's height
 set band_y0 [expr {$south_y + $buffer_height}]
 set band_y1 $north_y
 set delay_y [grid_y [expr {($band_y0 + $band_y1 - $buffer_width) / 2.0}]]
 put_macro $delay_line [grid_x $core_x0] $delay_y R90
+
+# prototype store in the band below the north channel, pins facing south
+# The packet port that writes it sits between the channel and the store, and the rebuild engine that reads it
+# lies south of its pins, so the store is centred on the channel and halfway down to the band's centre.
+set store_centre_x [expr {([lindex $north_channel_span 0] + [lindex $north_channel_span 1]) / 2.0}]
+set store_centre_y [expr {($band_y1 + ($band_y0 + $band_y1) / 2.0) / 2.0}]
+put_macro $prototype_store [grid_x [expr {$store_centre_x - $store_width / 2.0}]] \
+    [grid_y [expr {$store_centre_y - $store_height / 2.0}]] R0
 
 foreach inst [concat $pulse_buffers [list $delay_line $prototype_store]] {
     set box [$inst getBBox]
@@ -124,10 +130,8 @@ proc channel_blockage {x0 y0 x1 y1 soft} {
         $blockage setSoft
     }
 }
-# north channels stay free of cells, so that the packet and status pins reach the band
-foreach span [list $north_channel_west $north_channel_east] {
-    channel_blockage [lindex $span 0] $north_y [lindex $span 1] $core_y1 0
-}
+# the north channel stays free of cells, so that the packet and status pins reach the band
+channel_blockage [lindex $north_channel_span 0] $north_y [lindex $north_channel_span 1] $core_y1 0
 # the clock trunk and the scan pins share their channels with buffers that come later, so only global placement keeps out
 channel_blockage $core_x0 $core_y0 [expr {$core_x0 + $clock_channel}] $band_y0 1
 channel_blockage [lindex $scan_channel_span 0] $core_y0 [lindex $scan_channel_span 1] $band_y0 1

@@ -26,11 +26,9 @@ place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list $reset_pin_
 set_io_pin_constraint -pin_names [ports scan_*] \
     -region bottom:[lindex $scan_channel_span 0]-[lindex $scan_channel_span 1]
 
-# packet port and strobe in the west north channel, status in the east one
-set_io_pin_constraint -pin_names [ports pkt_* burst_strobe] \
-    -region top:[lindex $north_channel_west 0]-[lindex $north_channel_west 1]
-set_io_pin_constraint -pin_names [ports stat_*] \
-    -region top:[lindex $north_channel_east 0]-[lindex $north_channel_east 1]
+# packet port, strobe and status in the north channel
+set_io_pin_constraint -pin_names [ports pkt_* burst_strobe stat_*] \
+    -region top:[lindex $north_channel_span 0]-[lindex $north_channel_span 1]
 
 # composite in on the west edge below the delay line, out on the east edge within the band
 set delay_box [$delay_line getBBox]

@@ -10,12 +10,16 @@ set slow_libs [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_1
 foreach master $sram_masters {
     lappend slow_libs $kit/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+set fast_libs [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $kit/libs.ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
 set rc_rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set sdc_file constraints/cfr.sdc
 
 # floorplan
-set die_width 3172.0
-set die_height 1982.5
+set die_width 3040.0
+set die_height 1900.0
 set core_margin 15.0
 set site CoreSite
 set target_utilization 56.0
@@ -24,7 +28,7 @@ set utilization_tolerance 1.0
 # macro placement
 set macro_halo 20.0
 set buffer_spacing 30.0
-set north_channel 50.0
+set north_channel 100.0
 set clock_channel 80.0
 set scan_channel 100.0
 
@@ -65,6 +69,17 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set synchronizer_pattern *u_reset_sync*
+
+# clock tree
+set clock_gate_master sg13g2_slgcp_1
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 400.0
+set trunk_layers Metal4-Metal5
+set clock_fanout 8
+set clock_max_skew 0.25
+set sram_clock_lead {0.2 0.3}
+set sram_lead_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set hold_margin 0.1
 
 # placement
 set place_density 0.68

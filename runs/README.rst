@@ -21,6 +21,8 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `num_gen`_                     412e9c9  7        detailed placement  +0.31     0.00      0.0990    not run  100,457 placed cells, 41.73%
 `num_gen`_                     412e9c9  8        detailed placement  +0.34     0.00      0.0985    not run  106,580 placed cells, 47.33%
 `num_gen`_                     412e9c9  9        synthesis           +0.27     n/a       n/a       n/a      103,250 cells, 4.191 mm2 with SRAM
+`die`_                         412e9c9  8        detailed placement  +0.16     0.00      n/a       not run  die 3,040 x 1,900 um, 56.05%
+`die`_                         412e9c9  8        detailed placement  +0.43     0.00      0.0997    not run  106,752 placed cells, 56.05%
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 Synthesis slacks are the synthesis tool's own estimate of the layout. The

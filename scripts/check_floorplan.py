@@ -18,6 +18,9 @@ PORT_EDGES = [
     ("cin_*", "left"), ("cout_*", "right"),
     ("pkt_*", "top"), ("burst_strobe", "top"), ("stat_*", "top"),
 ]
+DIE_RATIO = 1.6
+DIE_RATIO_TOLERANCE = 0.01
+DIE_AREA_MM2 = 7.0
 CLOCK_CORNER_UM = 60.0
 RESET_BESIDE_UM = 20.0
 CHAIN_SPREAD = 2
@@ -178,6 +181,24 @@ def row_boxes(design, macros):
     return boxes
 
 
+def check_die(report, settings, floorplan):
+    dbu = floorplan["dbu"]
+    x0, y0, x1, y1 = floorplan["die"]
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    problems = []
+    wanted = (float(settings["die_width"]), float(settings["die_height"]))
+    if abs(width - wanted[0]) > 0.01 or abs(height - wanted[1]) > 0.01:
+        problems.append(f"the settings give {wanted[0]:g} x {wanted[1]:g} um")
+    for label, (w, h) in (("die", (width, height)), ("settings", wanted)):
+        if abs(w / h - DIE_RATIO) > DIE_RATIO_TOLERANCE:
+            problems.append(f"{label} {w / h:.3f}:1, not {DIE_RATIO}:1 with the long side east-west")
+        if w * h / 1e6 > DIE_AREA_MM2:
+            problems.append(f"{label} {w * h / 1e6:.3f} mm2, over {DIE_AREA_MM2} mm2")
+    report.check("die", not problems, "; ".join(problems) or
+                 f"{width:g} x {height:g} um, {width / height:.3f}:1 with the long side east-west, "
+                 f"{width * height / 1e6:.3f} mm2 (limit {DIE_AREA_MM2} mm2)")
+
+
 def check_utilization(report, settings, floorplan, macros):
     dbu = floorplan["dbu"]
     cell_area = 0.0
@@ -244,12 +265,12 @@ def check_macros(report, settings, placed, macros):
                 wrong.append(f"{name} {orient} at y {box[1] / dbu:.1f} (north row, N)")
         elif orient != "FS" or box[1] - core_y0 > row_height:
             wrong.append(f"{name} {orient} at y {box[1] / dbu:.1f} (south row, FS)")
-    box, orient = boxes[store]
-    if orient != "N" or core_y1 - box[3] > row_height:
-        wrong.append(f"{store} {orient} (north row, N)")
-    box, orient = boxes[delay_line]
     north_bottom = min(boxes[buffers[i]][0][1] for i in buffers if i < north_count)
     south_top = max(boxes[buffers[i]][0][3] for i in buffers if i >= north_count)
+    box, orient = boxes[store]
+    if orient != "N" or box[3] > north_bottom - 2 * halo or box[1] < south_top + 2 * halo:
+        wrong.append(f"{store} {orient} at y {box[1] / dbu:.1f} (in the band, clear of both rows, N)")
+    box, orient = boxes[delay_line]
     off_centre = abs((box[1] + box[3]) / 2 - (north_bottom + south_top) / 2)
     if orient != "W" or box[0] - core_x0 > row_height or off_centre > row_height:
         wrong.append(f"{delay_line} {orient}, {off_centre / dbu:.1f} um off the band's centre (west end, W)")
@@ -461,6 +482,7 @@ def main():
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
         report = Report()
+        check_die(report, settings, floorplan)
         check_utilization(report, settings, floorplan, macros)
         check_macros(report, settings, placed, macros)
         check_pins(report, placed)
