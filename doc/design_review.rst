@@ -197,3 +197,26 @@ Second review
        conjugate flag travel with each tap.
      - ``generators``
      - open
+
+Floorplan review
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 18 16
+
+   * - id
+     - failing case
+     - fix
+     - cover
+     - status
+   * - DR-24
+     - The first synthesis gave 1.62 mm2 of cells after the scan swap, not
+       1.9 mm2. The plan's north row (four buffers, the prototype store and
+       two channels, 3,139 um) forces a die at least 3,170 um wide, which
+       leaves 47.3% utilization against the specification's 56%.
+     - The prototype store moves into the band below a single 100 um north
+       channel, between the packet port and the rebuild engine. The die
+       shrinks to 3,040 um by 1,900 um (1.6:1) for a measured 56.05%.
+     - floorplan check, runs record of the die
+     - open
