@@ -1,4 +1,7 @@
 include tools/tools.mk
+include tests.mk
+
+.DEFAULT_GOAL := all
 
 NUM_GEN ?= 8
 RTL := $(sort $(wildcard rtl/*.v))

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs the project's test steps in order, each as a make target with its own log,
+# and ends with the line "N passed, N failed". A step that cannot run fails.
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/tests
+mkdir -p "$logs"
+passed=0
+failed=0
+failed_steps=()
+
+steps=("$@")
+if [ ${#steps[@]} -eq 0 ]; then
+    steps=(model-test model-test-fails cases-current function place early check-floorplan check-floorplan-fails)
+fi
+
+for step in "${steps[@]}"; do
+    start=$(date +%s)
+    if make --no-print-directory "$step" > "$logs/$step.log" 2>&1; then
+        result=PASS
+        passed=$((passed + 1))
+    else
+        result=FAIL
+        failed=$((failed + 1))
+        failed_steps+=("$step")
+    fi
+    echo "$result $step ($(( $(date +%s) - start )) s, log $logs/$step.log)"
+    if [ "$result" = FAIL ]; then
+        tail -n 25 "$logs/$step.log" | sed 's/^/    /'
+    fi
+done
+
+if [ $failed -ne 0 ]; then
+    echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

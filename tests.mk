@@ -1,0 +1,27 @@
+# Test steps that scripts/run_tests.sh runs in CI, beside the flow's own targets.
+
+PYTHON ?= python3
+BENCH_RUNS := workload reset sequencing packets numerics generators detection overrun
+
+.PHONY: test model-test model-test-fails cases-current function
+
+test:
+	scripts/run_tests.sh
+
+# hand-computed values of the model, and the same test on a wrong value
+model-test:
+	$(PYTHON) model/test_model.py
+
+model-test-fails:
+	! CFR_MODEL_VALUES=tests/cases/model_values_wrong.txt $(PYTHON) model/test_model.py
+	@echo "the model test fails on tests/cases/model_values_wrong.txt, as it must"
+
+# the committed bench cases are what the model writes now
+cases-current:
+	rm -rf build/cases
+	CFR_CASES_DIR=build/cases $(PYTHON) model/make_cases.py
+	for run in $(BENCH_RUNS); do diff -r -q tests/cases/$$run build/cases/$$run || exit 1; done
+
+# sign-off's function checks on the RTL and the bench
+function:
+	signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
