@@ -128,8 +128,10 @@ def tap(prototype, frequencies, scales, index):
             sat(rnd(total_y * GAIN_INVERSE, 19), 16))
 
 
-def pulse(prototype, frequencies, weights):
-    scales = amplitudes(weights, int(prototype[CENTRE]))
+def pulse(prototype, frequencies, weights, centre=None):
+    # the rebuild normalises by its own copy of G[511], which can differ from the store's word
+    centre = int(prototype[CENTRE]) if centre is None else centre
+    scales = amplitudes(weights, centre)
     if scales is None:
         return None
     index = np.arange(STORED, dtype=np.int64)

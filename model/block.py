@@ -13,6 +13,16 @@ RELEASE_DELAY = 3
 SETTINGS_LEAD = 4
 RESET_SETTINGS = (65535, 0, 0)
 
+# macro accesses, in edges after the sample or peak edge
+DELAY_WRITE = 2
+DELAY_READ = 531
+DELAY_WORDS = 1024
+TAP_READ = 18
+
+# a prototype word reaches the store a few register stages after its acceptance, so a scan
+# window must cover this many edges beyond the word for the model to call the write lost
+STORE_LAG = 32
+
 OVERRUN = 0
 STROBE_UNARMED = 1
 PEAK_DROPPED = 2
@@ -33,6 +43,10 @@ class AmbiguousCase(Exception):
     pass
 
 
+# a pulse buffer half that holds no pulse written since reset
+UNTRUSTED = {"untrusted": True}
+
+
 @dataclass
 class Line:
     rst_n: int = 1
@@ -41,6 +55,7 @@ class Line:
     push: int = 0
     last: int = 0
     cout_ready: int = 1
+    scan_mode: int = 0
     word: int = 0
     data: int = 0
 
@@ -104,7 +119,11 @@ class Block:
         self.parser = "header"
         self.packet = None
         self.proto_loaded = False
-        self.prototype = np.zeros(512, dtype=np.int64)
+        self.store = np.zeros(512, dtype=np.int64)
+        self.store_known = np.zeros(512, dtype=bool)
+        self.centre = 0
+        self.halves = [UNTRUSTED, UNTRUSTED]
+        self.active_half = 0
         self.shadow = RESET_SETTINGS
         self.active = RESET_SETTINGS
         self.pending = None
@@ -145,11 +164,27 @@ class Block:
             if index == 0:
                 self.proto_loaded = False
             value = word & 0xFFFF
-            self.prototype[index] = value - (value >> 15 << 16)
+            value -= value >> 15 << 16
+            if index == arithmetic.CENTRE:
+                self.centre = value
+            self._store_write(index, value, low, high)
         if final:
             self.parser = "header"
             packet.low, packet.high = low, high
             self._complete(edge, packet)
+
+    def _scanned(self, low, high):
+        # how many of edges low to high have scan_mode high
+        return int(self.scan[max(low, 0):max(high + 1, 0)].sum())
+
+    def _store_write(self, index, value, low, high):
+        # the store's enables are held low in scan mode, while the centre copy is a register
+        scanned = self._scanned(low, high + STORE_LAG)
+        if scanned == 0:
+            self.store[index] = value
+            self.store_known[index] = True
+        elif scanned != high + STORE_LAG - low + 1:
+            raise AmbiguousCase("prototype word %d written at the edge of a scan window at %d" % (index, high))
 
     def _fail(self, edge, last, packet, low, high):
         packet.outcome = "failed"
@@ -176,7 +211,7 @@ class Block:
                 raise AmbiguousCase("hop set accepted at an uncertain edge %d" % packet.high)
             frequencies = [words[2 * c] & 0xFFFFFF for c in range(arithmetic.CARRIERS)]
             weights = [words[2 * c + 1] & 0xFFFF for c in range(arithmetic.CARRIERS)]
-            centre = int(self.prototype[arithmetic.CENTRE])
+            centre = self.centre
             refused = not self.proto_loaded
             zero = centre * sum(weights) <= 0
             if refused or zero:
@@ -239,6 +274,11 @@ class Block:
         epochs = []
         in_reset = False
         count = len(lines)
+        self.scan = np.array([line.scan_mode for line in lines] + [0] * (DELAY_READ + arithmetic.TAPS + 64),
+                             dtype=np.int64)
+        for edge, line in enumerate(lines):
+            if line.scan_mode and (not line.rst_n or not all(lines[e].rst_n for e in range(max(0, edge - 8), edge))):
+                raise AmbiguousCase("scan_mode high at %d, in or just after a reset" % edge)
         valid_out = np.zeros(count, dtype=np.int64)
         data_out = np.zeros(count, dtype=np.int64)
         compare = np.ones(count, dtype=np.int64)
@@ -272,6 +312,8 @@ class Block:
 
             # armed rises
             if self.arm_edge == edge:
+                if not self.building["scanned"]:
+                    self.halves[self.building["half"]] = self.building
                 self.armed = self.building
                 self.building = None
                 self.arm_edge = None
@@ -290,7 +332,8 @@ class Block:
                     raise AmbiguousCase("strobe at %d before the port is out of reset" % edge)
                 self.strobes.append(edge)
                 if self.armed is not None:
-                    self.active_pulse = self.armed
+                    self.active_half = self.armed["half"]
+                    self.active_pulse = self.halves[self.active_half]
                     self.armed = None
                     self.swap_edge = edge
                     swap_edges.append(edge)
@@ -308,9 +351,17 @@ class Block:
                         self._event(LATE_ARM, last_word, edge)
                     self.pending = None
                     self.armed = None
-                    taps = arithmetic.pulse(self.prototype, frequencies, weights)
-                    self.building = {"taps": taps, "played": arithmetic.played(taps), "start": edge,
-                                     "frequencies": frequencies, "weights": weights}
+                    taps = arithmetic.pulse(self.store, frequencies, weights, self.centre)
+                    self.building = {"taps": taps, "start": edge, "frequencies": frequencies, "weights": weights,
+                                     "half": 1 - self.active_half}
+
+                    # a rebuild inside a scan window writes nothing, so its half keeps what it held
+                    scanned = self._scanned(edge, edge + ARM_DELAY)
+                    if scanned not in (0, ARM_DELAY + 1):
+                        raise AmbiguousCase("rebuild from %d overlaps a scan window in part" % edge)
+                    self.building["scanned"] = scanned > 0
+                    if not scanned and not self.store_known[:arithmetic.CENTRE].all():
+                        self.building = dict(UNTRUSTED, half=self.building["half"], scanned=False)
                     self.arm_edge = edge + ARM_DELAY
                     self.log.append((edge, "rebuild start"))
 
@@ -344,6 +395,46 @@ class Block:
         expect = [(int(armed_rise[e]), int(compare[e]), int(valid_out[e]), int(data_out[e])) for e in range(count)]
         return Result(expect, int(self.proto_loaded), flags, peaks, self.log, armed_edges, swap_edges, self.packets)
 
+    def _delay_line(self, edges, sample_i, sample_q, needed):
+        # a write blocked by scan mode leaves the word of 1,024 samples before, and a blocked read
+        # leaves the read register with the macro's last output
+        total = len(edges)
+        source = np.arange(total, dtype=np.int64)
+        written = self.scan[edges + DELAY_WRITE] == 0
+        held = self.scan[edges + DELAY_READ] != 0
+        for n in np.flatnonzero(~written | held):
+            if held[n]:
+                source[n] = source[n - 1] if n > 0 else -1
+                continue
+            m = n
+            while m >= 0 and not written[m]:
+                m -= DELAY_WORDS
+            source[n] = m
+        unknown = (source < 0) & needed
+        if unknown.any():
+            raise AmbiguousCase("delay-line word at %d not written since reset" % edges[np.argmax(unknown)])
+        source = np.maximum(source, 0)
+        return sample_i[source], sample_q[source]
+
+    def _played(self, pulse, edge, generator, last_word):
+        # a tap read in scan mode repeats the buffer's last output, conjugated as its own tap
+        if pulse.get("untrusted"):
+            raise AmbiguousCase("peak at %d plays a half not written since reset" % edge)
+        taps_i, taps_q = pulse["taps"]
+        index = np.arange(arithmetic.TAPS)
+        address = np.where(index <= arithmetic.CENTRE, index, arithmetic.TAPS - 1 - index)
+        raw_i = taps_i[address].copy()
+        raw_q = taps_q[address].copy()
+        for k in np.flatnonzero(self.scan[edge + TAP_READ + index]):
+            if k == 0:
+                if last_word[generator] is None:
+                    raise AmbiguousCase("generator %d read in scan mode before any read since reset" % generator)
+                raw_i[0], raw_q[0] = last_word[generator]
+            else:
+                raw_i[k], raw_q[k] = raw_i[k - 1], raw_q[k - 1]
+        last_word[generator] = (raw_i[-1], raw_q[-1])
+        return raw_i, np.where(index > arithmetic.CENTRE, -raw_q, raw_q)
+
     def _datapath(self, epoch, peaks, valid_out, data_out, count):
         edges = np.array(epoch["edges"], dtype=np.int64)
         total = len(edges)
@@ -355,6 +446,7 @@ class Block:
         sum_i = np.zeros(total, dtype=np.int64)
         sum_q = np.zeros(total, dtype=np.int64)
         free = [0] * self.num_gen
+        last_word = [None] * self.num_gen
         window_end = -1
         base = 0
 
@@ -374,9 +466,6 @@ class Block:
                 effective = threshold
             base = int(mag[n])
             window_end = n + holdoff
-            for later in range(n + 1, min(window_end, total - 1) + 1):
-                if epoch["settings"][later][1:] != (margin, holdoff):
-                    raise AmbiguousCase("hold-off window open across a settings change at %d" % edges[later])
             edge = int(edges[n])
             pulse = epoch["pulse"][n]
             peak = Peak(edge, n, int(mag[n]), effective, "")
@@ -395,7 +484,7 @@ class Block:
             peak.outcome = "cancelled"
             peak.generator = generator
             peak.coefficient = arithmetic.coefficient(int(sample_i[n]), int(sample_q[n]), int(mag[n]), effective)
-            tap_i, tap_q = pulse["played"]
+            tap_i, tap_q = self._played(pulse, edge, generator, last_word)
             out_i, out_q = arithmetic.generator_output(tap_i, tap_q, *peak.coefficient)
             first = n - arithmetic.CENTRE
             low = max(0, first)
@@ -406,8 +495,10 @@ class Block:
         if np.abs(sum_i).max() >= 1 << 23 or np.abs(sum_q).max() >= 1 << 23:
             raise OverflowError("generator sum leaves 24 bits")
 
-        # reduction and output
-        out_i, out_q = arithmetic.reduce(sample_i, sample_q, sum_i, sum_q)
+        # delay line, reduction and output
+        needed = (edges + LATENCY < min(count, epoch["end"]))
+        delayed_i, delayed_q = self._delay_line(edges, sample_i, sample_q, needed)
+        out_i, out_q = arithmetic.reduce(delayed_i, delayed_q, sum_i, sum_q)
         valid = np.array(epoch["valid"], dtype=np.int64)
         for n in range(total):
             edge = int(edges[n]) + LATENCY

@@ -72,6 +72,12 @@ class Scenario:
     def spike(self, edge, mag, angle):
         self.sample(edge, round(mag * math.cos(angle)), round(mag * math.sin(angle)))
 
+    def scan(self, begin, end):
+        # scan_mode high from edge begin to edge end - 1, with scan_en low
+        self.grow(end - 1)
+        for e in range(begin, end):
+            self.lines[e].scan_mode = 1
+
     def cout_ready(self, edge, value):
         self.grow(edge)
         self.lines[edge].cout_ready = value
@@ -264,8 +270,10 @@ def workload(threshold=18500, holdoff=96, level=3000.0):
             total += level * amplitudes[c] * carrier(rng, stop - begin, frequencies[c], modulation[c], begin)
         scenario.stream(begin, quantise(total))
 
-    # a few valid gaps
-    for edge, length in ((strobes[0] + 1234, 1), (strobes[1] + 5555, 3), (strobes[3] + 321, 1), (strobes[4] + 4000, 5)):
+    # valid gaps before the first burst only, since the source never pauses within a burst
+    for edge, length in ((700, 1), (1000, 3), (1400, 1), (1800, 5)):
+        if edge + length > strobes[0] - 100:
+            raise AssertionError("valid gap at %d runs into the first burst" % edge)
         for e in range(edge, edge + length):
             scenario.lines[e].cin_valid = 0
     scenario.finish(end)
@@ -394,18 +402,37 @@ def packets():
     zero = scenario.packet(edge, hop_set_packet(plan_a, [0] * 4))
     edge = scenario.packet(zero + 1, clear_packet(1 << 4)) + 10
 
-    # packets that fail the check; each would lower the threshold if taken
+    # failing packets, each after a clear so that its own error shows, and each lowering
+    # the threshold if it were taken
+    lower = settings_packet(1000, 0, 0)
     failing = [
         [header(SETTINGS, marker=0x5A), 1000, 0],
-        [header(5, length=2), 1000, 0],
+        [header(SETTINGS, marker=0xA4), 1000, 0],
         [header(SETTINGS, reserved=1), 1000, 0],
+        [header(SETTINGS, reserved=8), 1000, 0],
         [header(SETTINGS, length=3), 1000, 0, 0],
+        [header(SETTINGS, length=512), 1000, 0],
         [header(SETTINGS), 1000],
         [header(SETTINGS), 1000, 0, 0],
         [header(CLEAR)],
+        [header(0, length=2), 1000],
+        [header(PROTOTYPE, length=2), 1000],
+        [header(PROTOTYPE, length=2), 1000, 0],
+        [header(HOP_SET, length=2), 1000],
+    ]
+    failing += [[header(kind, length=2), 1000, 0] for kind in [0] + list(range(5, 16))]
+
+    # valid packets inside the words that a failed packet discards
+    failing += [
+        [header(5, length=2)] + lower,
+        [header(SETTINGS, marker=0x5A)] + lower,
+        [header(CLEAR), 0] + lower,
+        [header(SETTINGS), 1000, 0] + lower,
+        [header(SETTINGS, length=3), 1000, 0] + lower,
     ]
     for words in failing:
-        edge = scenario.packet(edge, words) + 3
+        edge = scenario.packet(edge, clear_packet(1 << 3)) + 10
+        edge = scenario.packet(edge, words) + 10
     edge = scenario.packet(edge + 10, clear_packet(1 << 5)) + 10
 
     # a hop set ending at a strobe with nothing armed starts at once
@@ -470,18 +497,36 @@ def numerics():
     scenario.packet_ending(last_c, hop_set_packet([1 << 22, 1 << 22], [0x8000, 0x7FFF]))
     strobe_2 = last_c + HOP + 10
     scenario.strobe(strobe_2)
-    end = strobe_2 + 40 + 1053 + 20
+    corners_end = strobe_2 + 40 + 1053 + 20
 
-    background(scenario, 0, end, rng, 300.0)
+    # normalising products of 15, 20 and 24 bits, from one carrier of weight 1 to twelve small ones
+    small = [([frequency_word(3.4e6)], [1]),
+             ([frequency_word(f) for f in hop_set(np.random.default_rng(6007), 12, 1.2e6)], [2] * 12),
+             ([frequency_word(f) for f in (-9.0e6, -4.2e6, 0.6e6, 5.8e6, 13.0e6)], [80] * 5)]
+    strobes = [strobe_1, strobe_2]
+    armed = [last_a + HOP, last_c + HOP]
+    for frequencies, weights in small:
+        last = strobes[-1] + DRAIN
+        scenario.packet_ending(last, hop_set_packet(frequencies, weights))
+        armed.append(last + HOP)
+        strobes.append(last + HOP + 10)
+        scenario.strobe(strobes[-1])
+    end = strobes[-1] + 40 + 1053 + 20
+
+    background(scenario, 0, corners_end, rng, 300.0)
+    background(scenario, corners_end, end, rng, 300.0)
     corners = [(-32768, -32768), (32767, -32768), (-32768, 32767), (32767, 32767),
                (-32768, 0), (0, -32768), (32767, 0), (-32768, -32768)]
-    for base in (strobe_1 + 20, strobe_2 + 20):
+    for base in strobes:
         for k, (i, q) in enumerate(corners):
-            scenario.sample(base + 2 * k, i, q)
+            scenario.sample(base + 20 + 2 * k, i, q)
     scenario.finish(end)
 
     def check(result):
-        expect_armed(result, [last_a + HOP, last_c + HOP])
+        expect_armed(result, armed)
+        lengths = [arithmetic.bitlen(32767 * sum(weights)) for _, weights in small]
+        if lengths != [15, 20, 24]:
+            raise AssertionError("normalising products of %s bits" % lengths)
         full_taps = arithmetic.pulse(GMSK_PROTOTYPE, [frequency_word(f) for f in full], [0xFFFF] * 12)
         inner = np.concatenate([full_taps[0][:511], full_taps[1][:511]])
         if inner.max() >= 32767 or inner.min() <= -32768:
@@ -489,8 +534,8 @@ def numerics():
         taps = arithmetic.pulse(flat, [1 << 22, 1 << 22] + [0] * 10, [0x8000, 0x7FFF] + [0] * 10)
         if taps[1].min() != -32768:
             raise AssertionError("no stored tap with Q = -32768")
-        expect_outcomes(result, {strobe_1 + 20 + 2 * k: "cancelled" for k in range(8)})
-        expect_outcomes(result, {strobe_2 + 20 + 2 * k: "cancelled" for k in range(8)})
+        for strobe in strobes:
+            expect_outcomes(result, {strobe + 20 + 2 * k: "cancelled" for k in range(8)})
     return scenario, check
 
 
@@ -505,16 +550,65 @@ def generators():
     wanted = {first + 10 * k: "cancelled" for k in range(8)}
     wanted.update({first + 80: "dropped", first + 1021: "dropped", first + 1023: "cancelled",
                    first + 1033: "cancelled", first + 1040: "dropped"})
-    end = first + 1033 + 1053 + 20
+    restarts_end = first + 1033 + 1053 + 20
 
-    background(scenario, 0, end, rng)
-    for edge in wanted:
+    # scan mode with scan_en low: the logic runs on and every macro enable is held low
+    later = np.random.default_rng(7008)
+    armed = [last + HOP]
+    last_2 = strobe + DRAIN
+    scenario.packet_ending(last_2, hop_set_packet([frequency_word(f) for f in (-5.6e6, 2.0e6, 9.2e6)],
+                                                  [0x7000, 0xF000, 0x5000]))
+    armed.append(last_2 + HOP)
+    strobe_2 = last_2 + HOP + 10
+    scenario.strobe(strobe_2)
+
+    # windows over the middle of four pulses and over the first reads of one of them
+    scan_peaks = [strobe_2 + 20, strobe_2 + 30, strobe_2 + 40, strobe_2 + 200]
+    wanted.update({edge: "cancelled" for edge in scan_peaks})
+    scenario.scan(strobe_2 + 360, strobe_2 + 400)
+    scenario.scan(strobe_2 + 215, strobe_2 + 226)
+
+    # a prototype packet and a whole rebuild inside one window, so neither the store nor the
+    # pulse buffers change while the centre copy takes the new prototype's G[511]
+    replacement = np.floor(GMSK_PROTOTYPE * 30000 / 32767 + 0.5)
+    begin = scan_peaks[-1] + 1023 + 40
+    packet_end = scenario.packet(begin + 10, prototype_packet(replacement))
+    last_3 = scenario.packet(packet_end + 30, hop_set_packet([frequency_word(f) for f in (-1.0e6, 6.6e6)],
+                                                             [0xFFFF, 0x4000]))
+    scenario.scan(begin, last_3 + HOP + 10)
+    armed.append(last_3 + HOP)
+    strobe_3 = last_3 + HOP + 20
+    scenario.strobe(strobe_3)
+
+    # the old pulse plays on every generator, the seventh included
+    old_peaks = [strobe_3 + 20 + 10 * k for k in range(7)]
+    wanted.update({edge: "cancelled" for edge in old_peaks})
+
+    # the next rebuild reads the old store and normalises by the new centre copy
+    last_4 = strobe_3 + DRAIN
+    scenario.packet_ending(last_4, hop_set_packet([frequency_word(f) for f in (4.4e6, -8.0e6)], [0xC000, 0x3000]))
+    armed.append(last_4 + HOP)
+    strobe_4 = last_4 + HOP + 10
+    scenario.strobe(strobe_4)
+    new_peaks = [strobe_4 + 20, strobe_4 + 30, strobe_4 + 40]
+    wanted.update({edge: "cancelled" for edge in new_peaks})
+    end = strobe_4 + 40 + 1053 + 20
+
+    background(scenario, 0, restarts_end, rng)
+    for edge in list(wanted)[:13]:
         scenario.spike(edge, rng.uniform(12000, 30000), rng.uniform(0, 2 * math.pi))
+    background(scenario, restarts_end, end, later)
+    for edge in scan_peaks + old_peaks + new_peaks:
+        scenario.spike(edge, later.uniform(12000, 30000), later.uniform(0, 2 * math.pi))
     scenario.finish(end)
 
     def check(result):
-        expect_armed(result, [last + HOP])
+        expect_armed(result, armed)
         expect_outcomes(result, wanted)
+        if result.swap_edges != [strobe, strobe_2, strobe_3, strobe_4]:
+            raise AssertionError("generators run swaps at %s" % result.swap_edges)
+        if peaks_at(result, old_peaks)[-1].generator != 6:
+            raise AssertionError("the old pulse is not played on generator 6")
         restarted = peaks_at(result, [first + 1023, first + 1033])
         if [peak.generator for peak in restarted] != [0, 1]:
             raise AssertionError("restarts on generators %s" % [peak.generator for peak in restarted])
@@ -550,14 +644,64 @@ def detection():
     strobe_3 = first_crest + 1100
     scenario.strobe(strobe_3)
     second_crest = strobe_3 + 400
-    end = second_crest + 300 + 1053 + 20
 
-    background(scenario, 0, end, rng)
+    # hold-off lengths that use every bit, changed at strobes, each probed by a spike H and H + 1
+    # samples after a peak, with peaks on both parities of edge and some windows across a strobe
+    lengths = [8, 9, 15, 512, 341, 682, 0]
+    strobe = second_crest + 1400
+    scenario.packet(strobe - 40, settings_packet(8000, 3000, lengths[0]))
+    changes = [(strobe_3, 150)]
+    holdoff_spikes = {}
+    wanted = {}
+
+    def holdoff_at(edge):
+        return [holdoff for change, holdoff in changes if change <= edge][-1]
+
+    def probe(peak, offset):
+        # returns the first edge after the windows that the probe opens
+        inside = offset <= holdoff_at(peak)
+        holdoff_spikes[peak] = 16000
+        holdoff_spikes[peak + offset] = 12000
+        wanted[peak] = "cancelled"
+        wanted[peak + offset] = None if inside else "cancelled"
+        return peak + offset + (0 if inside else holdoff_at(peak + offset)) + 3
+
+    cursor = strobe
+    for index, holdoff in enumerate(lengths[:-1]):
+        scenario.strobe(strobe)
+        changes.append((strobe, holdoff))
+        scenario.packet(strobe + 20, settings_packet(8000, 3000, lengths[index + 1]))
+
+        # odd segments open with a peak at the strobe's own edge
+        cursor = strobe if index % 2 else max(cursor, strobe + 30)
+        first = cursor
+        for number, offset in enumerate((holdoff, holdoff, holdoff + 1, holdoff + 1)):
+            if (cursor - strobe) % 2 != number % 2:
+                cursor += 1
+            cursor = probe(cursor, offset)
+
+        # generators free again before the next strobe's probes
+        cursor = max(cursor, first + 1030)
+        following = cursor + 1
+        if index % 2:
+            # the last sample before the strobe, with its window across it
+            changes.append((following, lengths[index + 1]))
+            cursor = probe(cursor, holdoff + index // 2 % 2)
+            changes.pop()
+        strobe = following
+    scenario.strobe(strobe)
+    end = max(cursor, strobe) + 1053 + 20
+
+    crests_end = second_crest + 300 + 1053 + 20
+    background(scenario, 0, crests_end, rng)
     for edge, mag in spikes.items():
         scenario.spike(edge, mag, rng.uniform(0, 2 * math.pi))
     shape = crest(rng, 20700.0)
     scenario.stream(first_crest - 300, shape)
     scenario.stream(second_crest - 300, shape)
+    background(scenario, crests_end, end, rng)
+    for edge, mag in holdoff_spikes.items():
+        scenario.spike(edge, mag, rng.uniform(0, 2 * math.pi))
     scenario.finish(end)
 
     def check(result):
@@ -568,6 +712,7 @@ def detection():
         second = [p for p in result.peaks if abs(p.edge - second_crest) <= 300]
         if len(first) <= len(second) or len(second) < 1:
             raise AssertionError("crest peaks %d without and %d with the window" % (len(first), len(second)))
+        expect_outcomes(result, wanted)
     return scenario, check
 
 
@@ -618,7 +763,8 @@ def workload_case():
 
 def stimulus_word(line):
     return ((line.rst_n << 79) | (line.cin_valid << 78) | (line.strobe << 77) | (line.push << 76)
-            | (line.last << 75) | (line.cout_ready << 74) | ((line.word & 0xFFFFFFFF) << 32) | (line.data & 0xFFFFFFFF))
+            | (line.last << 75) | (line.cout_ready << 74) | (line.scan_mode << 73)
+            | ((line.word & 0xFFFFFFFF) << 32) | (line.data & 0xFFFFFFFF))
 
 
 def write_case(name, lines, result):

@@ -124,8 +124,14 @@ module cfr_tb;
   int since_release = 0;
 
   // throughput and latency
+  // samples_per_cycle covers the bursts, from the first strobe's edge up to the last strobe's edge
   int cycles_out_of_reset = 0;
   int samples_taken = 0;
+  int strobes_seen = 0;
+  int burst_cycles = 0;
+  int burst_samples = 0;
+  int cycles_at_strobe = 0;
+  int samples_at_strobe = 0;
   logic previous_input_valid = 1'b0;
   logic previous_output_valid = 1'b0;
   int transition_edge [$];
@@ -206,6 +212,7 @@ module cfr_tb;
       busy_rise[k] = -1;
     transition_edge.delete();
     transition_level.delete();
+    strobes_seen = 0;
     previous_input_valid = 1'b0;
     previous_output_valid = 1'b0;
   endfunction
@@ -310,6 +317,7 @@ module cfr_tb;
     cin_tvalid = word[78];
     burst_strobe = word[77];
     cout_tready = word[74];
+    scan_mode = word[73];
     cin_tdata = word[31:0];
     if (word[76])
       packet_queue.push_back({word[75], word[63:32]});
@@ -540,6 +548,15 @@ module cfr_tb;
     end
 
     accepted = sample_pkt_tvalid && sample_pkt_tready;
+    if (sample_strobe) begin
+      if (strobes_seen > 0) begin
+        burst_cycles += cycles_out_of_reset - cycles_at_strobe;
+        burst_samples += samples_taken - samples_at_strobe;
+      end
+      strobes_seen++;
+      cycles_at_strobe = cycles_out_of_reset;
+      samples_at_strobe = samples_taken;
+    end
     cycles_out_of_reset++;
     if (sample_cin_tvalid && sample_cin_tready)
       samples_taken++;
@@ -610,10 +627,10 @@ module cfr_tb;
       fail("no latency measured");
     if (rebuilds_measured == 0)
       fail("no rebuild measured");
-    if (cycles_out_of_reset == 0)
-      fail("no cycle out of reset");
+    if (burst_cycles == 0)
+      fail("no whole burst between two strobes");
     else
-      $display("FIGURE samples_per_cycle %0.4f", real'(samples_taken) / real'(cycles_out_of_reset));
+      $display("FIGURE samples_per_cycle %0.4f", real'(burst_samples) / real'(burst_cycles));
     $display("FIGURE latency_cycles %0d", latency_measured);
     $display("FIGURE peak_to_tap_cycles %0d", latency_measured - CENTRE_TAP);
     $display("FIGURE rebuild_cycles %0d", rebuild_longest);
@@ -637,7 +654,7 @@ module cfr_tb;
     end
     // unused bits are zero in every line read, and a line that was not read is all ones
     for (int i = 0; i <= cycles; i++) begin
-      if ((stimulus[i][73:64] != '0) != (i == cycles)) begin
+      if ((stimulus[i][72:64] != '0) != (i == cycles)) begin
         $display("BENCH FAIL %sstimulus.hex missing or not %0d lines long (line %0d)", folder, cycles, i);
         return 1'b0;
       end
@@ -688,6 +705,7 @@ module cfr_tb;
     $display("cfr_tb: %0d edges, %0d out of reset, %0d samples, %0d outputs compared, %0d generator starts",
              cycles, cycles_out_of_reset, samples_taken, compared_edges, generator_starts);
     $display("cfr_tb: %0d rebuilds, longest %0d, latency %0d", rebuilds_measured, rebuild_longest, latency_measured);
+    $display("cfr_tb: %0d samples in %0d cycles between the first and the last strobe", burst_samples, burst_cycles);
     $display("FIGURE cycles %0d", cycles);
     if (errors == 0)
       $display("BENCH PASS");
