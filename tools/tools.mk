@@ -8,8 +8,11 @@ synthesize = gatesyn tools/synth.tcl rtl "$(1)" num_gen $(NUM_GEN) sdc $(SDC) ne
 # $(call synthesis_summary,log): the cell count and slack line of a synthesis log
 synthesis_summary = grep -h "FLOW-040" $(1)
 
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it
+CLOCK_TREE_OPTIONS := -max_skew 0.25
+
 # $(call layout,script,log): one layout stage, with FLOW_DIR and NETLIST in the environment
-layout = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+layout = CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call simulate,file list,top,seed)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
