@@ -1,5 +1,4 @@
 include tools/tools.mk
-include tests.mk
 
 .DEFAULT_GOAL := all
 
@@ -9,10 +8,11 @@ SDC := constraints/cfr.sdc
 FLOW_DIR := build/flow
 SIGNOFF_CONFIG := signoff/cfr.toml
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 export FLOW_DIR
 
-.PHONY: all synth floorplan global-place place picture early check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan global-place place cts global-route route gds picture routed-picture final early check-floorplan check-final check-floorplan-fails FORCE
 all: place
 
 # Each stage depends on a stamp that holds the hashes of its inputs. A stamp is rewritten only when that
@@ -63,6 +63,50 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/stamps/place
 	cat $(FLOW_DIR)/reports/placed_wns.rpt $(FLOW_DIR)/reports/placed_tns.rpt
 place: $(FLOW_DIR)/placed.def
 
+# clock tree, SRAM clock lead, setup and hold repair
+CTS_INPUTS := $(FLOW_DIR)/placed.odb $(SDC) flow/settings.tcl flow/cts.tcl flow/clock_trunk.tcl flow/sram_clock.tcl \
+	flow/timing_reports.tcl
+$(FLOW_DIR)/stamps/cts: FORCE $(FLOW_DIR)/placed.def | $(FLOW_DIR)/stamps
+	$(call stamp,$(TOOL_VERSIONS) $(CLOCK_TREE_OPTIONS),$(CTS_INPUTS))
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/stamps/cts
+	$(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log) || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	grep -h "^cts:" $(FLOW_DIR)/reports/cts_summary.rpt
+cts: $(FLOW_DIR)/cts.def
+
+# global route, repair on its wires, antennas; stops on overflow or a clock missed by over 50 ps
+GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/cts.odb $(SDC) flow/settings.tcl flow/global_route.tcl flow/timing_reports.tcl
+$(FLOW_DIR)/stamps/global_route: FORCE $(FLOW_DIR)/cts.def | $(FLOW_DIR)/stamps
+	$(call stamp,$(TOOL_VERSIONS),$(GLOBAL_ROUTE_INPUTS))
+$(FLOW_DIR)/global_route.def: $(FLOW_DIR)/stamps/global_route
+	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/global_route.log) || { tail -20 $(FLOW_DIR)/global_route.log; exit 1; }
+	grep -h "^global_route: .*WNS" $(FLOW_DIR)/reports/global_route_summary.rpt
+global-route: $(FLOW_DIR)/global_route.def
+
+# fill cells, detailed route, extracted timing
+ROUTE_INPUTS := $(FLOW_DIR)/global_route.odb $(SDC) flow/settings.tcl flow/detail_route.tcl flow/timing_reports.tcl
+$(FLOW_DIR)/stamps/route: FORCE $(FLOW_DIR)/global_route.def | $(FLOW_DIR)/stamps
+	$(call stamp,$(TOOL_VERSIONS),$(ROUTE_INPUTS))
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/stamps/route
+	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/detail_route.log) || { tail -20 $(FLOW_DIR)/detail_route.log; exit 1; }
+	grep -h "^route: .*violations" $(FLOW_DIR)/detail_route.log
+	grep -h "^route: .*WNS" $(FLOW_DIR)/reports/route_summary.rpt
+route: $(FLOW_DIR)/final.def
+
+# layout with the cells' and macros' own GDS, port labels on the pin datatype
+KIT := $(PDK_ROOT)/ihp-sg13g2
+SRAM_MASTERS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+GDS_LEF := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),$(KIT)/libs.ref/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(SRAM_MASTERS),$(KIT)/libs.ref/sg13g2_sram/gds/$(master).gds)
+GDS_INPUTS := $(FLOW_DIR)/final.def flow/gds.py
+$(FLOW_DIR)/stamps/gds: FORCE $(FLOW_DIR)/final.def | $(FLOW_DIR)/stamps
+	$(call stamp,klayout,$(GDS_INPUTS))
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_DIR)/final.def --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
+		--lef $(GDS_LEF) --cells $(GDS_CELLS) --top cfr --out $@
+gds: $(FLOW_DIR)/final.gds
+
 # picture of the placed layout
 PICTURE_INPUTS := $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl
 $(FLOW_DIR)/stamps/picture: FORCE $(FLOW_DIR)/placed.def | $(FLOW_DIR)/stamps
@@ -75,6 +119,21 @@ runs/placed.png: $(FLOW_DIR)/placed.png
 	cp $< $@
 picture: runs/placed.png
 
+# picture of the routed layout
+ROUTED_PICTURE_INPUTS := $(FLOW_DIR)/final.def flow/settings.tcl flow/picture.tcl
+$(FLOW_DIR)/stamps/routed_picture: FORCE $(FLOW_DIR)/final.def | $(FLOW_DIR)/stamps
+	$(call stamp,openroad,$(ROUTED_PICTURE_INPUTS))
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/stamps/routed_picture
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
+runs/routed.png: $(FLOW_DIR)/routed.png
+	@mkdir -p runs
+	cp $< $@
+routed-picture: runs/routed.png
+
+# routed layout, GDS and both pictures
+final: $(FLOW_DIR)/final.gds runs/placed.png runs/routed.png
+
 # early sign-off on the placed layout
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -83,6 +142,11 @@ early: $(FLOW_DIR)/placed.def
 check-floorplan: $(FLOW_DIR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 		--floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/placed.def
+
+# the same targets held on the routed layout
+check-final: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+		--floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/final.def
 
 # the same check on settings that break it must fail
 check-floorplan-fails: $(FLOW_DIR)/placed.def
@@ -94,3 +158,7 @@ check-floorplan-fails: $(FLOW_DIR)/placed.def
 	@echo "check_floorplan fails on tests/cases/floorplan_bad_settings.tcl, as it must"
 
 FORCE:
+
+# test steps, and the project's own checks on netlists
+include tests.mk
+include checks.mk

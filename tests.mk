@@ -1,9 +1,12 @@
 # Test steps that scripts/run_tests.sh runs in CI, beside the flow's own targets.
 
 PYTHON ?= python3
+# the project's own checks read the last layout of the flow
+LAYOUT_DEF ?= $(FLOW_DIR)/final.def
+
 BENCH_RUNS := workload reset sequencing packets numerics generators detection overrun
 
-.PHONY: test model-test model-test-fails cases-current function
+.PHONY: test model-test model-test-fails cases-current function layout-signoff
 
 test:
 	scripts/run_tests.sh
@@ -25,3 +28,8 @@ cases-current:
 # sign-off's function checks on the RTL and the bench
 function:
 	signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
+
+# sign-off's layout and timing checks on the routed design: illegal macros, unconnected supplies, unrouted
+# nets, router violations, unconstrained endpoints, constraints that match nothing and negative slack
+layout-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	signoff run signoff/cfr.toml --only placement,macros,grid,routing,antenna,parasitics,slack,constrained,exceptions,sdc,clocks,electrical -j 6 --out build/signoff_layout

@@ -23,7 +23,6 @@ estimate_parasitics -placement
 report_worst_slack -max > $reports/placed_wns.rpt
 report_tns > $reports/placed_tns.rpt
 report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/placed_paths.rpt
-report_failing_paths -format tsv -slack_max 0 -file $reports/placed_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
 report_design_area > $reports/placed_area.rpt
 

@@ -34,7 +34,7 @@ set scan_channel 100.0
 
 # routing
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
 set top_signal_layer Metal5
 set tracks {
     Metal1 0.0 0.48 0.0 0.42
@@ -70,19 +70,26 @@ set scan_twins {
 }
 set synchronizer_pattern *u_reset_sync*
 
-# clock tree
-set clock_gate_master sg13g2_slgcp_1
-set trunk_buffer sg13g2_buf_16
-set trunk_spacing 400.0
-set trunk_layers Metal4-Metal5
-set clock_fanout 8
-set clock_max_skew 0.25
-set sram_clock_lead {0.2 0.3}
-set sram_lead_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set hold_margin 0.1
-
 # placement
 set place_density 0.68
 set place_seed 1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*}
 set thread_count 8
+
+# clock tree
+set clock_gate_master sg13g2_slgcp_1
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 400.0
+set clock_fanout 8
+set sram_clock_lead {0.2 0.3}
+set sram_lead_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set sram_lead_group 4
+set sram_lead_span 60.0
+set hold_margin 0.1
+
+# routing stages
+set route_adjustment 0.3
+set route_setup_floor -0.05
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -79,8 +79,7 @@ def def_statements(path):
         words = statement.split()
         if not words:
             continue
-        if words[0] == "END" and len(words) > 1 and words[1] in (
-                "COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS"):
+        if words[0] == "END" and len(words) > 1 and words[1] != "DESIGN":
             section = None
             words = words[2:]
             if not words:
@@ -123,7 +122,9 @@ def read_def(path):
                     pin["place"] = (float(words[index + 2]), float(words[index + 3]))
             design["pins"][words[1]] = pin
         elif section == "NETS" and words[0] == "-":
-            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+            # the pins come before the first property, and routed points after it
+            text = " ".join(words)
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split(" + ")[0])
             design["nets"][words[1]] = connections
             design["layers_used"].update(w for w in words if w in LAYERS)
         elif section == "SPECIALNETS":

@@ -12,7 +12,8 @@ failed_steps=()
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-    steps=(model-test model-test-fails cases-current function place early check-floorplan check-floorplan-fails)
+    steps=(model-test model-test-fails cases-current reset-x reset-x-fails function place early check-floorplan
+        check-floorplan-fails gds check-final layout-signoff equiv equiv-fails scan-shift scan-shift-fails)
 fi
 
 for step in "${steps[@]}"; do

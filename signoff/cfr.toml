@@ -2,10 +2,35 @@ include = "signoff/cfr.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; a frozen copy of a run can be judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# scan flops, the chains and the scan_en tree are added by the layout after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the reset is asserted asynchronously and released through the two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, released through cfr_reset_sync"
+
+# in scan shift the tester drives the reset directly through the synchronizer's bypass
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the bypass in cfr_reset_sync passes the tester's reset straight to the flops in scan mode"
 
 [[mode]]
 name = "func"
