@@ -6,7 +6,7 @@ LAYOUT_DEF ?= $(FLOW_DIR)/final.def
 
 BENCH_RUNS := workload reset sequencing packets numerics generators detection overrun
 
-.PHONY: test model-test model-test-fails cases-current function layout-signoff
+.PHONY: signoff test model-test model-test-fails cases-current function layout-signoff
 
 test:
 	scripts/run_tests.sh
@@ -33,3 +33,8 @@ function:
 # nets, router violations, unconstrained endpoints, constraints that match nothing and negative slack
 layout-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run signoff/cfr.toml --only placement,macros,grid,routing,antenna,parasitics,slack,constrained,exceptions,sdc,clocks,electrical -j 6 --out build/signoff_layout
+
+# every result from a clean checkout to GDS, the whole sign-off and the project's own checks
+signoff: final
+	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final
+	signoff run signoff/cfr.toml -j 6
