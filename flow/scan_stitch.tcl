@@ -109,7 +109,7 @@ set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set stitched [lindex $chains $chain]
     set scan_in [port_net "scan_in\[$chain\]"]
-    set net [odb::dbNet_create $block "scan_in_$chain"]
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
     foreach inst $stitched {
         [$inst findITerm SCD] connect $net
