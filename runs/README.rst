@@ -29,7 +29,8 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `layout_checks`_               412e9c9  8        layout checks       +0.324    0.00      0         0        112,161 cells, hold +0.102 ns
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
-Synthesis slacks are the synthesis tool's own estimate of the layout. The
+The clock tree's design, trunk and SRAM clock lead are recorded in
+`clock_tree`_. Synthesis slacks are the synthesis tool's own estimate of the layout. The
 picture ``placed.png`` is written by ``make picture`` from the last placed DEF,
 here that of RTL 412e9c9 at eight generators.
 
@@ -38,4 +39,5 @@ here that of RTL 412e9c9 at eight generators.
 .. _grid_metal5: grid_metal5.rst
 .. _die: die.rst
 .. _signoff_first: signoff_first.rst
+.. _clock_tree: clock_tree.rst
 .. _layout_checks: layout_checks.rst
