@@ -10,16 +10,14 @@ Supplies
 --------
 
 The block's supply pins are its TopMetal1 straps: 6 um wide, running
-north-south across the whole core at a pitch of 100 um, alternating ``VDD``
-and ``VSS``. The chip must connect every strap, from TopMetal2 straps running
+north-south across the whole core at a pitch of 100 um. The chip must connect every strap, from TopMetal2 straps running
 east-west across the block. The block's static IR drop (0.07% on ``VDD`` and
 0.04% on ``VSS`` at the workload's power) was measured with every strap fed
 along its length, so it holds only with every strap connected. The chip's own
 drop adds to it, and the specification's 3% is shared between the two levels.
 
-The block draws nothing on TopMetal2. Signals use Metal1 to Metal5, so the
-chip may route over the block on TopMetal1 and TopMetal2 only where its own
-supply straps leave room, keeping the kit's TopMetal2 spacing rules.
+The block draws nothing on TopMetal2, which belongs to the chip. Signals use
+Metal1 to Metal5.
 
 Clock and reset
 ---------------
