@@ -9,9 +9,12 @@ mode of the constraints (``scan_en`` and ``scan_mode`` free) at the slow corner
 with 5% derates and 0.27 ns setup uncertainty, on ideal clocks and wires
 estimated from the placement. Hold is not judged before the clock tree, and
 the placement rows have no route overflow or DRC count. There the overflow
-column gives the density overflow at the end of global placement. The last two
-rows are routed layouts judged by sign-off, with extracted parasitics; their
-overflow is that of global routing and their DRC count the router's.
+column gives the density overflow at the end of global placement. The clock tree
+and route rows are the flow's own figures, on the built tree, with wires
+estimated from the placement and extracted after routing. The last two rows
+are routed layouts judged by sign-off, with extracted parasitics. From the
+route on, the overflow is that of global routing and the DRC count the
+router's.
 
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 run                            RTL      NUM_GEN  stage reached       WNS (ns)  TNS (ns)  overflow  DRC      area
@@ -25,6 +28,9 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `num_gen`_                     412e9c9  9        synthesis           +0.27     n/a       n/a       n/a      103,250 cells, 4.191 mm2 with SRAM
 `die`_                         412e9c9  8        detailed placement  +0.16     0.00      n/a       not run  die 3,040 x 1,900 um, 56.05%
 `die`_                         412e9c9  8        detailed placement  +0.43     0.00      0.0997    not run  106,752 placed cells, 56.05%
+`clock_tree`_                  412e9c9  8        clock tree          n/a       n/a       n/a       not run  latency 1.47 to 3.11 ns, trees apart
+`clock_tree`_                  412e9c9  8        clock tree          +0.479    0.00      n/a       not run  SRAM lead 0.247 to 0.252 ns
+`route`_                       412e9c9  8        detailed route      +0.086    0.00      0         0        112,161 cells, hold +0.087 ns
 `signoff_first`_               412e9c9  8        whole sign-off      +0.343    0.00      0         0        113,166 cells, hold +0.087 ns
 `layout_checks`_               412e9c9  8        layout checks       +0.324    0.00      0         0        112,161 cells, hold +0.102 ns
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
@@ -38,6 +44,7 @@ here that of RTL 412e9c9 at eight generators.
 .. _num_gen: num_gen.rst
 .. _grid_metal5: grid_metal5.rst
 .. _die: die.rst
+.. _route: route.rst
 .. _signoff_first: signoff_first.rst
 .. _clock_tree: clock_tree.rst
 .. _layout_checks: layout_checks.rst

@@ -39,27 +39,31 @@ SRAM clock lead
 ---------------
 
 The SRAM clock pins are now taken off the clock before the tree is built. After
-it, each macro's read registers get a delay cell on every leaf net that clocks
-them, and the macro's clock pins join the leaf that holds most of them
-(``flow/sram_clock.tcl``). One cell for all of a macro's leaves was too coarse::
+it, each macro's read registers get delay cells on the leaf nets that clock
+them, and the macro's clock pins join the nearest of those leaves
+(``flow/sram_clock.tcl``). One cell for all of a macro's leaves was too
+coarse::
 
     clock: g_gen\[5\].u_pulse_buffer.u_macro with sg13g2_buf_1, lead 0.188 ns
     clock: g_gen\[5\].u_pulse_buffer.u_macro with sg13g2_buf_2, lead 0.145 ns
     clock: g_gen\[5\].u_pulse_buffer.u_macro with sg13g2_dlygate4sd1_1, lead 0.301 ns
 
-so the step now tries mixes, the slower cell taking over one leaf at a time, and
-keeps the lead nearest 0.25 ns. Every macro came within 0.242 to 0.258 ns.
+so the step now tries mixes, the slower cell taking over one delay cell at a
+time, and keeps the lead nearest 0.25 ns. A delay cell first took every read
+register of its leaf, up to eight over 190 um, and gave a clock edge of 206 ps
+at the typical corner in the first whole sign-off. Each now drives at most
+four registers within 60 um. Every macro came within 0.247 to 0.252 ns.
 
 =============================  =====================  ================  ===============
 tree                           slow latency (ns)      SRAM lead (ns)    slow WNS (ns)
 =============================  =====================  ================  ===============
 trees built apart              1.47 to 3.11           n/a               not repaired
 one tree, SRAMs in it          1.77 to 2.13           0.02 to 0.08      not repaired
-one tree, SRAM lead step       1.93 to 2.40 (mid)     0.242 to 0.258    +0.454
+one tree, SRAM lead step       1.93 to 2.41 (mid)     0.247 to 0.252    +0.479
 =============================  =====================  ================  ===============
 
 The last row gives the latency midway between early and late. Without the 304
-read registers, which are late on purpose, it runs from 1.93 to 2.04 ns. Hold
-repair with a margin of 0.1 ns at both corners added 2,533 buffers. The tree
-was not yet routed for these figures. The routed ones are in the records of
-the first whole sign-off and of the layout checks.
+read registers, which are late on purpose, it runs from 1.93 to 2.05 ns. Hold
+repair with a margin of 0.1 ns at both corners added 2,444 buffers. These
+figures are on wires estimated from the placement, and the routed ones are in
+the route record.
