@@ -64,7 +64,7 @@ module cfr_peak_detector (
     reg [15:0] threshold_pipe [0:SETTINGS_STAGES-1];
     reg [15:0] margin_pipe [0:SETTINGS_STAGES-1];
     reg [9:0]  holdoff_pipe [0:SETTINGS_STAGES-1];
-    reg        live_pipe [0:SETTINGS_STAGES-1];
+    reg [SETTINGS_STAGES-1:0] live_pipe;
     integer    stage;
 
     always @(posedge clk or negedge rst_n) begin
@@ -92,8 +92,8 @@ module cfr_peak_detector (
     end
 
     // pulse half and ready, read while the sample is in its second stage
-    reg half_pipe [0:TAG_STAGES-1];
-    reg ready_pipe [0:TAG_STAGES-1];
+    reg [TAG_STAGES-1:0] half_pipe;
+    reg [TAG_STAGES-1:0] ready_pipe;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -121,7 +121,7 @@ module cfr_reduction #(
     assign rounded_q = rounding_q[25:2];
 
     reg [31:0] output_data [0:OUTPUT_STAGES];
-    reg        output_valid [0:OUTPUT_STAGES];
+    reg [OUTPUT_STAGES:0] output_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -53,7 +53,7 @@ module cfr_scaler (
 
     reg [16:0] divisor [0:4];
     reg [4:0]  length [0:5];
-    reg        power_of_two [0:5];
+    reg [5:0]  power_of_two;
     reg [16:0] remainder [1:4];
     reg [15:0] quotient [1:5];
 
@@ -118,9 +118,9 @@ module cfr_scaler (
     assign reciprocal = power_of_two[5] ? 17'h1ffff : {1'b1, quotient[5]};
 
     // peak waits for its reciprocal
-    reg        wait_valid [0:WAIT_STAGES-1];
-    reg        wait_half [0:WAIT_STAGES-1];
-    reg        wait_ready [0:WAIT_STAGES-1];
+    reg [WAIT_STAGES-1:0] wait_valid;
+    reg [WAIT_STAGES-1:0] wait_half;
+    reg [WAIT_STAGES-1:0] wait_ready;
     reg [31:0] wait_data [0:WAIT_STAGES-1];
     reg [15:0] wait_threshold [0:WAIT_STAGES-1];
 
