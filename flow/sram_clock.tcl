@@ -37,15 +37,22 @@ dict for {macro_name clock_pins} $sram_clock_pins {
         }
     }
 
-    # the leaf whose driver stands nearest the macro's clock pins
+    # the leaf whose driver stands nearest the macro's clock pins, among those with room for them under the fanout limit
     set pin_box [[$macro findITerm [lindex $clock_pins 0]] getBBox]
     set nearest ""
     dict for {net pins} $leaves {
+        set loads [expr {[llength [[$block findNet $net] getITerms]] - 1}]
+        if {$loads + [llength $clock_pins] > $clock_fanout} {
+            continue
+        }
         lassign [[[[$block findNet $net] getFirstOutput] getInst] getLocation] x y
         set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
         if {$nearest eq "" || $distance < [lindex $nearest 1]} {
             set nearest [list $net $distance]
         }
+    }
+    if {$nearest eq ""} {
+        error "sram_clock.tcl: no leaf of $macro_name's read registers has room for its clock pins"
     }
     foreach pin $clock_pins {
         [$macro findITerm $pin] connect [$block findNet [lindex $nearest 0]]
