@@ -12,7 +12,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 export FLOW_DIR
 
-.PHONY: all synth floorplan global-place place cts global-route route gds picture routed-picture final early check-floorplan check-final check-floorplan-fails FORCE
+.PHONY: all synth floorplan global-place place cts global-route route eco gds picture routed-picture final early check-floorplan check-final check-floorplan-fails FORCE
 all: place
 
 # Each stage depends on a stamp that holds the hashes of its inputs. A stamp is rewritten only when that
@@ -86,11 +86,21 @@ global-route: $(FLOW_DIR)/global_route.def
 ROUTE_INPUTS := $(FLOW_DIR)/global_route.odb $(SDC) flow/settings.tcl flow/detail_route.tcl flow/timing_reports.tcl
 $(FLOW_DIR)/stamps/route: FORCE $(FLOW_DIR)/global_route.def | $(FLOW_DIR)/stamps
 	$(call stamp,$(TOOL_VERSIONS),$(ROUTE_INPUTS))
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/stamps/route
+$(FLOW_DIR)/routed.def: $(FLOW_DIR)/stamps/route
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/detail_route.log) || { tail -20 $(FLOW_DIR)/detail_route.log; exit 1; }
 	grep -h "^route: .*violations" $(FLOW_DIR)/detail_route.log
 	grep -h "^route: .*WNS" $(FLOW_DIR)/reports/route_summary.rpt
-route: $(FLOW_DIR)/final.def
+route: $(FLOW_DIR)/routed.def
+
+# repair on the extracted wires, and the nets it touched routed again
+ECO_INPUTS := $(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.spef $(SDC) flow/settings.tcl flow/eco.tcl flow/timing_reports.tcl
+$(FLOW_DIR)/stamps/eco: FORCE $(FLOW_DIR)/routed.def | $(FLOW_DIR)/stamps
+	$(call stamp,$(TOOL_VERSIONS),$(ECO_INPUTS))
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/stamps/eco
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log) || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	grep -h "^eco: .*violations" $(FLOW_DIR)/eco.log
+	grep -h "^eco: .*WNS" $(FLOW_DIR)/reports/eco_summary.rpt
+eco: $(FLOW_DIR)/final.def
 
 # layout with the cells' and macros' own GDS, port labels on the pin datatype
 KIT := $(PDK_ROOT)/ihp-sg13g2

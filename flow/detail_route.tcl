@@ -29,12 +29,12 @@ set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $violations router violations, $antennas antenna violations"
 
 # the database and the DEF before extraction, which drops the router's patches
-write_db $out/final.odb
-write_def $out/final.def
+write_db $out/routed.odb
+write_def $out/routed.def
 
 extract_parasitics -ext_model_file $rc_rules
-write_spef $out/final.spef
+write_spef $out/routed.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/final.spef
+    read_spef -corner $corner $out/routed.spef
 }
 timing_reports route

@@ -93,3 +93,6 @@ set route_setup_floor -0.05
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# repair on the routed layout
+set eco_setup_margin 0.2
