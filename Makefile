@@ -172,3 +172,4 @@ FORCE:
 # test steps, and the project's own checks on netlists
 include tests.mk
 include checks.mk
+include layout_checks.mk
