@@ -18,16 +18,29 @@ proc port_net {name} {
     set bterm [$::block findBTerm $name]
     set net [$bterm getNet]
     if {$net ne "NULL"} {
-        # drop what held the port before, a tie cell and its net once nothing else reads them
+        # drop what held the port before: tie cells and buffers, up the chain, once nothing else reads them
         $bterm disconnect
-        if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-            set driver [[lindex [$net getITerms] 0] getInst]
-            if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            set iterms [$net getITerms]
+            if {[llength $iterms] == 0} {
+                odb::dbNet_destroy $net
+                break
             }
+            if {[llength $iterms] > 1 || ![[lindex $iterms 0] isOutputSignal]} {
+                break
+            }
+            set driver [[lindex $iterms 0] getInst]
+            set master [[$driver getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set input [[$driver findITerm A] getNet]
+            } elseif {[string match sg13g2_tie* $master]} {
+                set input "NULL"
+            } else {
+                break
+            }
+            odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
-        } elseif {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
+            set net $input
         }
     }
     return $bterm
