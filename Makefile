@@ -173,3 +173,4 @@ FORCE:
 include tests.mk
 include checks.mk
 include layout_checks.mk
+include views.mk

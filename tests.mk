@@ -36,5 +36,5 @@ layout-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 # every result from a clean checkout to GDS, the whole sign-off and the project's own checks
 signoff: final
-	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final clock-insertion gds-layers
+	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final clock-insertion gds-layers views
 	signoff run signoff/cfr.toml -j 6

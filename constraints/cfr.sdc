@@ -44,10 +44,14 @@ set test_inputs [get_ports {rst_n scan_en scan_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
 # loads and drivers
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $composite_inputs
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $packet_inputs
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $test_inputs
+# The block's timing views are written without the drivers, since a model would carry the clock driver's delay
+# into every arc.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $composite_inputs
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $packet_inputs
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $test_inputs
+}
 if {$mode eq "shift"} {
     set_load 0.020 $composite_outputs
 } else {

@@ -1,0 +1,38 @@
+source flow/settings.tcl
+set layout $::env(FLOW_DIR)
+set views $::env(VIEWS_DIR)
+set part $::env(VIEWS_PART)
+
+# one corner a session, since with both corners loaded the fast model takes figures of the slow one
+set corner [expr {$part eq "abstract" ? "slow" : $part}]
+foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+}
+read_db $layout/final.odb
+read_spef $layout/final.spef
+set ::clock_tree_built 1
+
+if {$part eq "abstract"} {
+
+    # abstract, every layer of the block closed over the die
+    write_abstract_lef -bloat_occupied_layers $views/cfr.lef
+
+    # netlist without supplies and fill
+    write_verilog -remove_cells $fill_cells $views/cfr.v
+
+    # func constraints, port budgets resolved on the extracted layout at the slow corner
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $sdc_file
+    write_sdc $views/cfr.sdc
+
+} else {
+
+    # The model is written without case analysis, so that the scan ports keep their arcs, and without the port
+    # drivers, whose delay it would otherwise carry into every arc.
+    set ::env(SIGNOFF_MODE) layout
+    set ::env(PORT_DRIVERS) 0
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name cfr_$corner $views/cfr_$corner.lib
+
+}
