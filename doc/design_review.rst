@@ -70,7 +70,8 @@ Serious
        and its read registers end up 420 um away.
      - Delay line centred in the band's height.
      - floorplan picture, placed slack of every SRAM read path
-     - passes: SRAM reads met at placement (+0.43 ns) and routed (+0.34 ns)
+     - passes: SRAM reads met at placement (+0.43 ns) and in the whole
+       sign-off (setup +0.408 ns at the slow corner)
    * - DR-8
      - A generator count tuned to the cell count breaks the floorplan above
        eight.
@@ -78,7 +79,9 @@ Serious
        place the buffers by query, and a count other than 8 gets a new
        floorplan and review.
      - first synthesis and placed counts in the runs record
-     - eight chosen at placement (106,752 cells against 100,457 at seven); the routed sign-off figure is 113,166, so seven may be nearer there (open)
+     - eight chosen at placement (106,752 cells against 100,457 at seven); the
+       whole sign-off counts 116,128 placed cells with the tree and hold
+       buffers, so seven may be nearer 105,000 there (open)
 
 Minor
 -----
@@ -142,12 +145,14 @@ Minor
      - The SRAM read margin is close to the skew budget.
      - Macro clock pins clocked 0.2 to 0.3 ns ahead of their read registers.
      - routed slack of every SRAM read
-     - passes: leads 0.25 to 0.29 ns, routed setup +0.34 ns
+     - passes: leads 0.235 to 0.263 ns (clock insertion check), setup
+       +0.408 ns in the whole sign-off
    * - DR-18
      - Default clock wire from the corner gives 3.0 to 3.1 ns of insertion.
      - Trunk on Metal4 and Metal5 with a wide rule.
      - insertion and skew measurement on the routed layout
-     - insertion 1.85 ns and skew 0.54 ns by sign-off's figures; the project's own measurement is not written yet (open)
+     - passes: insertion 1.017 to 2.609 ns, register skew 0.527 ns (clock
+       insertion check on the routed layout of commit 059fe41)
 
 Second review
 -------------

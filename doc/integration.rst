@@ -10,9 +10,10 @@ Supplies
 --------
 
 The block's supply pins are its TopMetal1 straps: 6 um wide, running
-north-south across the whole core at a pitch of 100 um. The chip must connect every strap, from TopMetal2 straps running
-east-west across the block. The block's static IR drop (0.07% on ``VDD`` and
-0.04% on ``VSS`` at the workload's power) was measured with every strap fed
+north-south across the whole core at a pitch of 100 um. The chip must
+connect every strap, from TopMetal2 straps running east-west across the
+block. The block's static IR drop (0.070% on ``VDD`` and 0.084% on ``VSS`` at
+the workload's 78.8 mW, whole sign-off of commit 059fe41) was measured with every strap fed
 along its length, so it holds only with every strap connected. The chip's own
 drop adds to it, and the specification's 3% is shared between the two levels.
 
@@ -23,8 +24,9 @@ Clock and reset
 ---------------
 
 ``clk`` enters on the south edge 30 um from the south-west corner, beside the
-chip's clock generator. The mean clock arrival inside the block is about
-1.9 to 2.1 ns at the slow corner, and every port budget is measured from that
+chip's clock generator. The mean clock arrival inside the block is
+2.06 ns at the slow corner, 1.33 ns at the typical and 0.91 ns at the fast
+one (whole sign-off of commit 059fe41), and every port budget is measured from that
 mean arrival. ``rst_n`` is asynchronous and may come from anywhere; the block
 synchronizes its release.
 

@@ -11,8 +11,10 @@ estimated from the placement. Hold is not judged before the clock tree, and
 the placement rows have no route overflow or DRC count. There the overflow
 column gives the density overflow at the end of global placement. The clock tree
 and route rows are the flow's own figures, on the built tree, with wires
-estimated from the placement and extracted after routing. The last two rows
-are routed layouts judged by sign-off, with extracted parasitics. From the
+estimated from the placement and extracted after routing. The rows of the
+first whole sign-off, the layout checks and the whole sign-off are routed
+layouts judged by sign-off, with extracted parasitics; the routed repair rows
+are the flow's own timing on extracted wires. From the
 route on, the overflow is that of global routing and the DRC count the
 router's.
 
@@ -33,12 +35,17 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `route`_                       412e9c9  8        detailed route      +0.086    0.00      0         0        112,161 cells, hold +0.087 ns
 `signoff_first`_               412e9c9  8        whole sign-off      +0.343    0.00      0         0        113,166 cells, hold +0.087 ns
 `layout_checks`_               412e9c9  8        layout checks       +0.324    0.00      0         0        112,161 cells, hold +0.102 ns
+`rtl_names`_                   412e9c9  8        rtl check (failed)  n/a       n/a       n/a       n/a      34 registers named apart
+`route_repair`_                3848013  8        detailed route      -0.054    -0.06     0         0        layout of b4b406f, hold +0.075 ns
+`route_repair`_                3848013  8        routed repair       +0.201    0.00      0         0        layout of b4b406f, hold +0.104 ns
+`route_repair`_                3848013  8        routed repair       +0.201    0.00      0         0        layout of 059fe41, hold +0.130 ns
+`signoff`_                     3848013  8        whole sign-off      +0.408    0.00      0         0        116,128 cells, hold +0.136 ns, PASS
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
 `clock_tree`_. Synthesis slacks are the synthesis tool's own estimate of the layout. The
-picture ``placed.png`` is written by ``make picture`` from the last placed DEF,
-here that of RTL 412e9c9 at eight generators.
+pictures ``placed.png`` and ``routed.png`` are written by ``make picture`` and
+``make routed-picture`` from the placed and repaired DEFs of commit 059fe41.
 
 .. _first_synthesis: first_synthesis.rst
 .. _num_gen: num_gen.rst
@@ -48,3 +55,6 @@ here that of RTL 412e9c9 at eight generators.
 .. _signoff_first: signoff_first.rst
 .. _clock_tree: clock_tree.rst
 .. _layout_checks: layout_checks.rst
+.. _rtl_names: rtl_names.rst
+.. _route_repair: route_repair.rst
+.. _signoff: signoff.rst
