@@ -83,3 +83,8 @@ max = 32
 [[goal]]
 figure = "bench_rebuild_cycles"
 max = 1600
+
+# outline at RTL freeze, 3,040 x 1,900 um for 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5776000
