@@ -45,7 +45,7 @@ read_sdc $sdc_file
 # setup, then hold at both corners
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

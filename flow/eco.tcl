@@ -36,7 +36,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 
 # nets whose cells changed, moved or are new lose their wires and are routed again

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/timing_reports.tcl
 set out $::env(FLOW_DIR)
 
 foreach lib $slow_libs {

@@ -80,6 +80,16 @@ foreach inst $synchronizer {
     }
 }
 
+# read registers of each SRAM
+set read_macro [dict create]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+        foreach register [sram_read_registers $macro] {
+            dict set read_macro [$register getName] [$macro getName]
+        }
+    }
+}
+
 # chains by location
 # Each chain takes a strip of equal count, runs north up its west half and back south down its east half in
 # bands of four rows, so that both of its ends lie near the scan pins on the south edge.
@@ -107,6 +117,29 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             lappend order [lindex $item 2]
         }
     }
+    # Each SRAM's read registers follow one another, because their clock comes late on purpose and a link into
+    # one from an ordinary flop needs hold delay. Only the first link into each group is left needing it.
+    set grouped {}
+    set taken [dict create]
+    foreach inst $order {
+        set name [$inst getName]
+        if {[dict exists $taken $name]} continue
+        if {![dict exists $read_macro $name]} {
+            lappend grouped $inst
+            dict set taken $name 1
+            continue
+        }
+        foreach other $order {
+            set other_name [$other getName]
+            if {![dict exists $taken $other_name] && [dict exists $read_macro $other_name] &&
+                    [dict get $read_macro $other_name] eq [dict get $read_macro $name]} {
+                lappend grouped $other
+                dict set taken $other_name 1
+            }
+        }
+    }
+    set order $grouped
+
     set stitched {}
     foreach inst $order {
         lappend stitched $inst

@@ -85,6 +85,10 @@ set sram_clock_lead {0.2 0.3}
 set sram_lead_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set sram_lead_group 4
 set sram_lead_span 60.0
+
+# hold repair: delay cells, the specification's uncertainty, and more at the SRAM inputs only
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_uncertainty 0.05
 set hold_margin 0.1
 
 # routing stages
@@ -96,3 +100,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # repair on the routed layout
 set eco_setup_margin 0.2
+
+# chip supply straps over the block, as the integration notes give them
+set chip_strap_width 2.2
+set chip_strap_pitch 75.6
+set chip_strap_vdd_offset 18.9
+set chip_strap_vss_offset 56.7

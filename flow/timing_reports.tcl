@@ -133,3 +133,23 @@ proc sram_clock_leads {corner} {
     }
     return $lines
 }
+
+# Hold repair with delay cells, to the specification's uncertainty alone except at the SRAM inputs. The SRAMs' hold
+# time at the fast corner falls from 0.40 to 0.10 ns as the data slew rises, so the extracted slew decides it and
+# each SRAM clock pin keeps hold_margin more uncertainty while the repair runs.
+proc repair_hold {} {
+    global hold_cells hold_uncertainty hold_margin
+    set sram_clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] {
+                lappend sram_clock_pins $pin
+            }
+        }
+    }
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin}] $sram_clock_pins
+    unset_dont_use $hold_cells
+    repair_timing -hold
+    set_dont_use $hold_cells
+    unset_clock_uncertainty -hold $sram_clock_pins
+}
