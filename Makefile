@@ -12,7 +12,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 export FLOW_DIR
 
-.PHONY: all synth floorplan global-place place cts global-route route eco gds picture routed-picture final early check-floorplan check-final check-floorplan-fails FORCE
+.PHONY: all synth floorplan global-place place cts global-route route eco gds picture routed-picture final early check-floorplan check-final check-floorplan-fails feed-points feed-points-current FORCE
 all: place
 
 # Each stage depends on a stamp that holds the hashes of its inputs. A stamp is rewritten only when that
@@ -46,7 +46,8 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/stamps/floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 # global placement, scan stitch and electrical repair
-GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(SDC) flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(SDC) flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+	flow/timing_reports.tcl
 $(FLOW_DIR)/stamps/global_place: FORCE $(FLOW_DIR)/floorplan.odb | $(FLOW_DIR)/stamps
 	$(call stamp,$(TOOL_VERSIONS),$(GLOBAL_PLACE_INPUTS))
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/stamps/global_place
@@ -116,6 +117,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_DIR)/final.def --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
 		--lef $(GDS_LEF) --cells $(GDS_CELLS) --top cfr --out $@
 gds: $(FLOW_DIR)/final.gds
+
+# sign-off's supply feed points, where the chip's straps cross the block's
+FEED_POINTS := signoff/cfr.feed.toml
+feed-points: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/feed_points.py --def $< --settings flow/settings.tcl --out $(FEED_POINTS)
+
+# the committed feed points are those of the routed layout
+feed-points-current: $(FLOW_DIR)/final.def
+	@mkdir -p build/feed_points
+	$(PYTHON) scripts/feed_points.py --def $< --settings flow/settings.tcl --out build/feed_points/cfr.feed.toml
+	diff -q $(FEED_POINTS) build/feed_points/cfr.feed.toml
 
 # picture of the placed layout
 PICTURE_INPUTS := $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl

@@ -1,4 +1,4 @@
-include = "signoff/cfr.limits.toml"
+include = ["signoff/cfr.limits.toml", "signoff/cfr.feed.toml"]
 design = "design.json"
 patience = 4
 
