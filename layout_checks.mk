@@ -64,3 +64,16 @@ gds-layers-fails: $(CHECK_LAYOUT_DIR)/final.gds $(CHECK_LAYOUT_DIR)/final.def
 		grep -h "^FAIL\|^gds-layers" $$log; \
 		echo "gds-layers-fails: FAIL (exit $$status where a miss of TopMetal2 and the supply pins alone was due, see $$log)"; exit 1; \
 	fi
+
+# hold cells of the routed layout, classed by the endpoint of the worst hold path through each
+HOLD_TABLE := $(LAYOUT_CHECKS_DIR)/hold_classes.tsv
+$(HOLD_TABLE): $(LAYOUT_CHECKS_DIR)/layout.source scripts/hold_classes.tcl flow/timing_reports.tcl flow/settings.tcl $(SDC)
+	@rm -f $@
+	@CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR) HOLD_TABLE=$@ \
+		$(call layout,scripts/hold_classes.tcl,$(LAYOUT_CHECKS_DIR)/hold_classes.log) || { \
+		tail -5 $(LAYOUT_CHECKS_DIR)/hold_classes.log; echo "hold classes: FAIL (see $(LAYOUT_CHECKS_DIR)/hold_classes.log)"; \
+		exit 1; }
+
+.PHONY: hold-classes
+hold-classes: $(HOLD_TABLE)
+	@$(PYTHON) scripts/hold_classes.py $<
