@@ -35,6 +35,7 @@ layout-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run signoff/cfr.toml --only placement,macros,grid,routing,antenna,parasitics,slack,constrained,exceptions,sdc,clocks,electrical -j 6 --out build/signoff_layout
 
 # every result from a clean checkout to GDS, the whole sign-off and the project's own checks
+# (SIGNOFF_FLAGS=--record adds the run's row to runs/signoff.csv)
 signoff: final
-	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final clock-insertion gds-layers views
-	signoff run signoff/cfr.toml -j 6
+	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final feed-points-current clock-insertion gds-layers views
+	signoff run signoff/cfr.toml -j 6 $(SIGNOFF_FLAGS)
