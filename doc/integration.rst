@@ -10,12 +10,32 @@ Supplies
 --------
 
 The block's supply pins are its TopMetal1 straps: 6 um wide, running
-north-south across the whole core at a pitch of 100 um. The chip must
-connect every strap, from TopMetal2 straps running east-west across the
-block. The block's static IR drop (0.070% on ``VDD`` and 0.084% on ``VSS`` at
-the workload's 78.8 mW, whole sign-off of commit 059fe41) was measured with every strap fed
-along its length, so it holds only with every strap connected. The chip's own
-drop adds to it, and the specification's 3% is shared between the two levels.
+north-south across the whole core at a pitch of 100 um (32 on ``VDD``, 30 on
+``VSS``). The chip feeds them from its own TopMetal2 straps, which must run
+east-west over the block as follows.
+
+=================  ==========================================================
+item               value
+=================  ==========================================================
+layer, direction   TopMetal2, east-west, across the block's whole width
+width              2.2 um
+pitch              75.6 um for each net, ``VDD`` and ``VSS`` 37.8 um apart
+``VDD`` centres    y = 18.9 + 75.6 k um in the block's coordinates, k = 0 to 24
+``VSS`` centres    y = 56.7 + 75.6 k um in the block's coordinates, k = 0 to 24
+connection         a TopVia2 array at every crossing with a TopMetal1 strap of
+                   the same net
+=================  ==========================================================
+
+This is the chip grid of the kit's reference flow, placed so that its lines
+fall at these offsets over the block. The chip places the block so that its
+own grid meets them, or adds local straps over the block that do. Sign-off
+feeds the block at exactly these 1,512 crossings, and measured a static drop
+of 0.071% on ``VDD`` and 0.084% on ``VSS`` at the workload's 78.8 mW (ir
+check on the layout of commit 059fe41, runs record of the supply feed
+points). The block therefore uses 2.8% of the specification's 3% limit, and
+2.916% of the supply (35 mV) remains for the chip's grid from its pads to
+these crossings. A crossing that the chip leaves out moves the drop, which
+then holds only after a new ir check with the chip's own feed points.
 
 The block draws nothing on TopMetal2, which belongs to the chip. Signals use
 Metal1 to Metal5.

@@ -611,9 +611,19 @@ TopMetal1 straps running north-south at a pitch of 100 um, which are the
 block's supply pins, and 2.2 um Metal5 straps at a pitch of 75.6 um over the
 upright SRAMs, which cross their Metal4 supply pins. The delay line, turned
 W, has horizontal Metal4 supply pins, which are joined from TopMetal1
-through Metal5. Metal5 straps run over the SRAMs only, because over the rows
-they would cut off the rails' via stacks under them. Nothing is drawn on
-TopMetal2. ``VDDARRAY!`` is joined to ``VDD``.
+through Metal5. Metal5 straps run over the SRAMs only. Over the rows they
+are not needed: the rails rise to every TopMetal1 strap, and with the block
+fed only at the crossings of the chip's TopMetal2 straps the static drop stays
+under 0.1% of the supply on each rail, against the 3% limit. Nothing is drawn
+on TopMetal2. ``VDDARRAY!`` is joined to ``VDD``.
+
+The chip feeds the block from TopMetal2 straps running east-west over it,
+2.2 um wide at a pitch of 75.6 um for each net, the pitch that the kit's
+reference flow uses for its chip grid. Their centre lines lie at y = 18.9 +
+75.6 k um (``VDD``) and y = 56.7 + 75.6 k um (``VSS``) in the block's
+coordinates, and a TopVia2 array joins them to every TopMetal1 strap of the
+same net that they cross. Sign-off takes these 1,512 crossings as the supply
+feed points (``signoff/cfr.feed.toml``, written by ``make feed-points``).
 
 The die is derived from the first synthesis. Utilization is the standard-cell
 area after the scan swap over the rows that the macros, their halos and the
