@@ -479,7 +479,9 @@ tap. The SRAM clock pins stay on the ungated tree, and their enables save the
 power.
 
 Full scan uses eight chains of about equal length, stitched by location after
-placement. In ``scan_mode`` the reset synchronizer is bypassed, so the tester
+placement. Each SRAM's read registers follow one another in their chain,
+because their clock comes late on purpose and a link into one of them from an
+ordinary flop needs hold delay. In ``scan_mode`` the reset synchronizer is bypassed, so the tester
 drives the reset directly and a shift never resets a flop, and every SRAM
 enable is held low.
 
