@@ -186,3 +186,4 @@ include tests.mk
 include checks.mk
 include layout_checks.mk
 include views.mk
+include chip_views.mk

@@ -37,5 +37,5 @@ layout-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 # every result from a clean checkout to GDS, the whole sign-off and the project's own checks
 # (SIGNOFF_FLAGS=--record adds the run's row to runs/signoff.csv)
 signoff: final
-	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final feed-points-current clock-insertion gds-layers views
+	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final feed-points-current clock-insertion gds-layers views chip-views
 	signoff run signoff/cfr.toml -j 6 $(SIGNOFF_FLAGS)

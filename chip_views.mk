@@ -1,0 +1,69 @@
+VIEWS_DIR ?= build/views
+CHIP_VIEWS_DIR := build/chip_views
+CHIP_VIEWS_FAULT := tests/cases/chip_views_bad_abstract.py
+
+.PHONY: chip-views chip-views-fails
+
+# The chip test runs one layout session after another, on 4 threads.
+chip-views chip-views-fails: LAYOUT_THREADS = 4
+
+# $(call chip_views_run,views folder,work folder): the block's views placed in a chip, one summary line per item.
+# Each item runs even when an earlier one failed, and an item without its summary line fails.
+define chip_views_run
+	rm -rf $(2); mkdir -p $(2)/logs; \
+	session() { \
+		log=$(2)/logs/$$1$${2:+_$$2}.log; \
+		VIEWS_DIR=$(1) CHIP_VIEWS_DIR=$(2) CHIP_VIEWS_PART=$$1 CHIP_VIEWS_CORNER=$$2 \
+			$(call layout,scripts/chip_views.tcl,$$log) || echo "the layout tool stopped with exit $$?" >> $$log; \
+	}; \
+	session layout; \
+	for item in floorplan grid route; do \
+		grep -m 1 "^$$item: \(PASS\|FAIL\)" $(2)/logs/layout.log \
+			|| echo "$$item: FAIL (no result, see $(2)/logs/layout.log)"; \
+	done > $(2)/summary.txt; \
+	for corner in slow fast; do \
+		session block $$corner; \
+		session chip $$corner; \
+		$(PYTHON) scripts/chip_views_timing.py --chip $(2)/chip_$$corner.tsv --block $(2)/block_$$corner.tsv \
+			--sdc $(1)/cfr.sdc --corner $$corner > $(2)/timing_$$corner.txt 2>&1; \
+		grep -m 1 "^timing $$corner: \(PASS\|FAIL\) " $(2)/timing_$$corner.txt \
+			|| echo "timing $$corner: FAIL (no result, see $(2)/timing_$$corner.txt)"; \
+	done >> $(2)/summary.txt; \
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(2)/chip.def --map $(KIT)/libs.tech/klayout/tech/sg13g2.map \
+		--lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		$(1)/cfr.lef --cells $(1)/cfr.gds --top chip_views_top --out $(2)/chip.gds > $(2)/logs/gds.log 2>&1; \
+	$(KLAYOUT_PYTHON) scripts/chip_views_gds.py --gds $(2)/chip.gds --def $(2)/chip.def --block-gds $(1)/cfr.gds \
+		--layers $(KIT_LAYERS) --top chip_views_top --instance u_cfr >> $(2)/logs/gds.log 2>&1; \
+	{ grep -m 1 "^gds: \(PASS\|FAIL\) " $(2)/logs/gds.log || echo "gds: FAIL (no result, see $(2)/logs/gds.log)"; } \
+		>> $(2)/summary.txt; \
+	cat $(2)/summary.txt; \
+	failed=$$(sed -n 's/^\([a-z]*\( slow\| fast\)\?\): FAIL.*/\1/p' $(2)/summary.txt | paste -sd, | sed 's/,/, /g'); \
+	if [ $$(grep -c ": \(PASS\|FAIL\) " $(2)/summary.txt) -ne 6 ]; then failed="$${failed:+$$failed, }summary"; fi; \
+	if [ -n "$$failed" ]; then echo "chip-views: FAIL ($$failed)" | tee -a $(2)/summary.txt; exit 1; fi; \
+	echo "chip-views: PASS" | tee -a $(2)/summary.txt
+endef
+
+# the hand-off views in a chip: floorplan, supply straps, routes to every pin, timing at both corners, GDS
+chip-views:
+	@$(call chip_views_run,$(VIEWS_DIR),$(CHIP_VIEWS_DIR)/check)
+
+# The same check on an abstract with one signal input moved inside the block, under the obstruction, must fail on
+# that pin in the floorplan and the route, and pass the rest.
+chip-views-fails:
+	@rm -rf $(CHIP_VIEWS_DIR)/bad; mkdir -p $(CHIP_VIEWS_DIR)/bad/views
+	@$(PYTHON) $(CHIP_VIEWS_FAULT) --lef $(VIEWS_DIR)/cfr.lef --out $(CHIP_VIEWS_DIR)/bad/views/cfr.lef \
+		> $(CHIP_VIEWS_DIR)/bad/moved_pin.txt
+	@for file in cfr_slow.lib cfr_fast.lib cfr.v cfr.spef cfr.sdc cfr.gds; do \
+		ln -s $(abspath $(VIEWS_DIR))/$$file $(CHIP_VIEWS_DIR)/bad/views/$$file; \
+	done
+	@pin=$$(cat $(CHIP_VIEWS_DIR)/bad/moved_pin.txt); log=$(CHIP_VIEWS_DIR)/bad/check.log; \
+	( $(call chip_views_run,$(CHIP_VIEWS_DIR)/bad/views,$(CHIP_VIEWS_DIR)/bad/check) ) > $$log 2>&1; status=$$?; \
+	grep -h "^[a-z -]*: \(PASS\|FAIL\)" $$log; \
+	if [ $$status -ne 0 ] && grep -q "^chip-views: FAIL (floorplan, route)$$" $$log \
+		&& grep -qF "floorplan: FAIL (pin $$pin lies 100.00 um inside" $$log \
+		&& grep -q "^route: FAIL ([0-9]* router violations on $$(echo $$pin | sed 's/[][]/\\&/g')[;,]" $$log; then \
+		echo "chip-views-fails: PASS (the check fails on the abstract that $(CHIP_VIEWS_FAULT) makes, on pin $$pin in the floorplan and the route alone)"; \
+	else \
+		echo "chip-views-fails: FAIL (exit $$status where a miss of pin $$pin in the floorplan and the route alone was due, see $$log)"; \
+		exit 1; \
+	fi
