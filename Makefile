@@ -135,7 +135,7 @@ $(FLOW_DIR)/stamps/picture: FORCE $(FLOW_DIR)/placed.def | $(FLOW_DIR)/stamps
 	$(call stamp,openroad,$(PICTURE_INPUTS))
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/stamps/picture
 	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+		openroad -gui -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 runs/placed.png: $(FLOW_DIR)/placed.png
 	@mkdir -p runs
 	cp $< $@
@@ -147,7 +147,7 @@ $(FLOW_DIR)/stamps/routed_picture: FORCE $(FLOW_DIR)/final.def | $(FLOW_DIR)/sta
 	$(call stamp,openroad,$(ROUTED_PICTURE_INPUTS))
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/stamps/routed_picture
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
+		openroad -gui -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
 runs/routed.png: $(FLOW_DIR)/routed.png
 	@mkdir -p runs
 	cp $< $@
@@ -187,3 +187,4 @@ include checks.mk
 include layout_checks.mk
 include views.mk
 include chip_views.mk
+include records.mk

@@ -1,0 +1,39 @@
+# worst paths of the routed layout, the flow's own unless named
+WORST_PATHS_LAYOUT ?= $(FLOW_DIR)
+WORST_PATHS_DIR := build/pictures_paths/worst_paths
+WORST_PATHS_RECORD := runs/worst_paths.rst
+
+.PHONY: worst-paths
+
+# $(call worst_paths_table,check,corner,mode)
+worst_paths_table = $(WORST_PATHS_DIR)/$(1)_$(2)_$(3).tsv
+
+# One corner and one mode to a session, since the constraints pick their mode when they are read.
+# $(call worst_paths_session,check,corner,mode)
+define worst_paths_session
+	@WORST_PATHS_LAYOUT=$(WORST_PATHS_LAYOUT) WORST_PATHS_CHECK=$(1) WORST_PATHS_CORNER=$(2) WORST_PATHS_MODE=$(3) \
+		WORST_PATHS_TABLE=$(call worst_paths_table,$(1),$(2),$(3)) \
+		$(call layout,scripts/worst_paths.tcl,$(WORST_PATHS_DIR)/$(1)_$(2)_$(3).log) || { status=$$?; \
+		tail -5 $(WORST_PATHS_DIR)/$(1)_$(2)_$(3).log; \
+		echo "worst-paths: FAIL (the layout tool stopped with exit $$status, see $(WORST_PATHS_DIR)/$(1)_$(2)_$(3).log)"; \
+		exit 1; }
+	@tail -1 $(WORST_PATHS_DIR)/$(1)_$(2)_$(3).log
+endef
+
+# The layout is read, never built here, so that a record never starts the flow.
+worst-paths: LAYOUT_THREADS := 4
+worst-paths:
+	@for file in final.odb final.spef; do \
+		test -f $(WORST_PATHS_LAYOUT)/$$file || { echo "worst-paths: FAIL (no $(WORST_PATHS_LAYOUT)/$$file)"; exit 1; }; \
+	done
+	@mkdir -p $(WORST_PATHS_DIR)
+	@rm -f $(WORST_PATHS_DIR)/*.tsv
+	$(call worst_paths_session,setup,slow,func)
+	$(call worst_paths_session,hold,fast,func)
+	$(call worst_paths_session,hold,fast,shift)
+	@commit=$$(git rev-parse --short HEAD); \
+	if [ -n "$$(git status --porcelain)" ]; then commit="$$commit (with uncommitted changes in the work tree)"; fi; \
+	$(PYTHON) scripts/worst_paths.py --commit "$$commit" --out $(WORST_PATHS_RECORD) \
+		--table $(call worst_paths_table,setup,slow,func) \
+		--table $(call worst_paths_table,hold,fast,func) \
+		--table $(call worst_paths_table,hold,fast,shift)
