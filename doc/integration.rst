@@ -1,10 +1,78 @@
 Almada-CFR integration notes
 ============================
 
-The block is a hard macro of 3,040 um by 1,900 um with one clock, ``clk``,
-and one supply pair, ``VDD`` and ``VSS`` (1.2 V). Its ports and their edges
-are given in the interface description, and its floorplan in the
-specification.
+The block is a hard macro of 3,040 um by 1,900 um (5.776 mm2) with one clock,
+``clk``, and one supply pair, ``VDD`` and ``VSS`` (1.2 V). It is placed
+upright (R0), so that ``clk`` on its south edge faces the chip's south-west
+corner, where the clock generator is. Its ports are described in the interface
+description, and its floorplan in the specification.
+
+Outline and halo
+----------------
+
+The die and the abstract's ``SIZE`` are 3,040 um by 1,900 um, with the origin
+at the south-west corner. The core lies 15 um inside the die. The chip must
+keep a halo of 20 um around the block free of its own cells, macros and
+blockages below TopMetal2: the signal pins end at the block's edge on Metal2
+and Metal3, and the chip's wires reach them through that band. Metal fill is
+the exception, as described below.
+
+Pins
+----
+
+Every signal pin is a rectangle at the die's edge. The abstract ``cfr.lef``
+gives each one's exact shape. The table gives the groups, with the pin
+centres' span along their edge (x for the north and south edges, y for the
+west and east edges), from the routed layout.
+
+=====================  ====  =====  ======  ======  =========================
+pins                   dir   count  edge    layer   span along the edge (um)
+=====================  ====  =====  ======  ======  =========================
+``clk``                in    1      south   Metal2  30.24
+``rst_n``              in    1      south   Metal2  39.84
+``scan_in[7:0]``       in    8      south   Metal2  1,497.12 to 1,503.84
+``scan_out[7:0]``      out   8      south   Metal2  1,508.64 to 1,534.56
+``scan_en``            in    1      south   Metal2  1,550.88
+``scan_mode``          in    1      south   Metal2  1,594.08
+``cin_tvalid``         in    1      west    Metal3  556.50
+``cin_tready``         out   1      west    Metal3  557.34
+``cin_tdata[31:0]``    in    32     west    Metal3  558.18 to 584.22
+``cout_tdata[31:0]``   out   32     east    Metal3  637.14 to 713.58
+``cout_tvalid``        out   1      east    Metal3  998.34
+``cout_tready``        in    1      east    Metal3  1,055.46
+``burst_strobe``       in    1      north   Metal2  1,417.44
+``pkt_tdata[31:0]``    in    32     north   Metal2  1,418.40 to 1,448.16
+``pkt_tlast``          in    1      north   Metal2  1,449.12
+``pkt_tready``         out   1      north   Metal2  1,450.08
+``pkt_tvalid``         in    1      north   Metal2  1,451.04
+``stat_*``             out   18     north   Metal2  1,452.00 to 1,516.32
+``VDD``, ``VSS``       --    62     top     TM1     the TopMetal1 straps
+=====================  ====  =====  ======  ======  =========================
+
+Port budgets
+------------
+
+The specification's budgets, in mode ``func`` at 112 MHz (8.928 ns). Input and
+output delays count from the block's mean clock arrival at its registers, and
+are what the chip's logic and wires may take outside the block. Inputs are
+driven by ``sg13g2_buf_4``.
+
+===========================================  =========  =========  ==========
+group                                        max (ns)   min (ns)   load (fF)
+===========================================  =========  =========  ==========
+composite inputs (``cin_tdata``,             3.6        0.0        --
+``cin_tvalid``, ``cout_tready``)
+composite outputs (``cin_tready``,           4.5        0.0        10
+``cout_tdata``, ``cout_tvalid``)
+packet inputs (``pkt_*``, ``burst_strobe``)  4.9        0.0        --
+packet output (``pkt_tready``)               4.9        0.0        20
+status outputs (``stat_*``)                  4.0        0.0        20
+reset and scan inputs                        4.9        0.0        --
+scan outputs                                 4.0        0.0        20
+===========================================  =========  =========  ==========
+
+In mode ``shift`` (25 MHz) every port has 10 ns of input or output delay and
+0 ns minimum.
 
 Supplies
 --------
@@ -30,11 +98,12 @@ This is the chip grid of the kit's reference flow, placed so that its lines
 fall at these offsets over the block. The chip places the block so that its
 own grid meets them, or adds local straps over the block that do. Sign-off
 feeds the block at exactly these 1,512 crossings, and measured a static drop
-of 0.071% on ``VDD`` and 0.084% on ``VSS`` at the workload's 78.8 mW (ir
-check on the layout of commit 059fe41, runs record of the supply feed
-points). The block therefore uses 2.8% of the specification's 3% limit, and
-2.916% of the supply (35 mV) remains for the chip's grid from its pads to
-these crossings. A crossing that the chip leaves out moves the drop, which
+of 0.069% on ``VDD`` and 0.042% on ``VSS`` at the workload's 78.2 mW (whole
+sign-off of commit 10a7b2e). The block therefore uses 2.3% of the
+specification's 3% limit, and 2.93% of the supply (35 mV) remains for the
+chip's grid from its pads to these crossings. The straps are 2.2 um wide, so
+the kit's rule on TopMetal2 lines wider than 5 um (TM2.bR) does not bind them.
+A crossing that the chip leaves out moves the drop, which
 then holds only after a new ir check with the chip's own feed points.
 
 The block draws nothing on TopMetal2, which belongs to the chip. Signals use
@@ -43,18 +112,60 @@ Metal1 to Metal5.
 Clock and reset
 ---------------
 
-``clk`` enters on the south edge 30 um from the south-west corner, beside the
-chip's clock generator. The mean clock arrival inside the block is
-2.06 ns at the slow corner, 1.33 ns at the typical and 0.91 ns at the fast
-one (whole sign-off of commit 059fe41), and every port budget is measured from that
-mean arrival. ``rst_n`` is asynchronous and may come from anywhere; the block
-synchronizes its release.
+``clk`` enters on the south edge 30 um from the south-west corner. A trunk of
+buffers on Metal4 and Metal5 takes it to the centre of the logic band, and a
+tree from there reaches 12,488 clock pins. The mean clock arrival at the
+registers is 2.09 ns at the slow corner, 1.34 ns at the typical and 0.92 ns
+at the fast one (whole sign-off of commit 10a7b2e). Every port budget counts
+from that mean, so the chip's clock tree must balance the registers that talk
+to the block against it, not against the ``clk`` pin. The Liberty models carry
+the insertion as minimum and maximum clock tree paths on ``clk``: 1.92 to
+2.42 ns at the slow corner and 0.88 to 1.11 ns at the fast one, with an ideal
+edge at the pin (more with a slower edge, as the models' tables give).
+
+``rst_n`` is asynchronous and may come from anywhere. Its assertion clears the
+control registers at once, and its release passes through the block's two-stage
+synchronizer. The minimum reset is four cycles of ``clk`` with ``rst_n`` low.
+``cin_tready`` and ``pkt_tready`` are low from the assertion until the third
+edge after ``rst_n`` is sampled high, and ``cout_tvalid`` stays low and
+``cout_tdata`` zero for the first 542 edges after the release. The interface
+description gives the block's behaviour in and after reset in full.
 
 Test
 ----
 
-``scan_mode`` and ``scan_en`` must be held low in functional use. The eight
-scan chains run from ``scan_in[i]`` to ``scan_out[i]`` on the south edge.
+``scan_mode`` and ``scan_en`` must be held low in functional use. In
+``scan_mode`` the reset synchronizer is bypassed, so the tester drives
+``rst_n`` straight to the flops, every SRAM enable is held low, and the clock
+gates are open while ``scan_en`` is high. Shift runs at 25 MHz (40 ns).
+
+======  ================  =================  ======
+chain   input             output             flops
+======  ================  =================  ======
+0       ``scan_in[0]``    ``scan_out[0]``    1,559
+1       ``scan_in[1]``    ``scan_out[1]``    1,559
+2       ``scan_in[2]``    ``scan_out[2]``    1,558
+3       ``scan_in[3]``    ``scan_out[3]``    1,559
+4       ``scan_in[4]``    ``scan_out[4]``    1,558
+5       ``scan_in[5]``    ``scan_out[5]``    1,559
+6       ``scan_in[6]``    ``scan_out[6]``    1,558
+7       ``scan_in[7]``    ``scan_out[7]``    1,559
+======  ================  =================  ======
+
+Every flop shifts on the rising edge of ``clk`` and passes its data unchanged.
+The order of the flops in a chain is that of the scan data connections in
+``cfr.v``. The chains hold no lockup latch, and the SRAMs are not in them.
+
+Metal fill
+----------
+
+The block carries fill cells in its rows and no metal fill. Sign-off did not
+check metal density. The chip's fill must bring the block's area to the kit's
+density rules on every layer from Metal1 to TopMetal2, keeping the spacing
+rules to the block's own shapes, which only the block's GDS shows, since the
+abstract obstructs the whole block. Over the block, TopMetal2 carries the
+chip's supply straps, about 6% of its area, and the rest of its density is
+the chip's to make up.
 
 Hand-off views
 --------------
@@ -106,5 +217,74 @@ and the kit's Liberty files it times the block alone. The ``shift``
 constraints stay in ``constraints/cfr.sdc``.
 
 The abstract closes every layer from Metal1 to TopMetal1 over the whole die,
-so a chip router cannot pass over the block below TopMetal2. The views have
-not been placed or routed in a chip yet.
+so a chip router cannot pass over the block below TopMetal2. The pins lie
+inside that obstruction at the block's edge, and routers reach them there (see
+below).
+
+Placing the views in a chip
+---------------------------
+
+``make chip-views`` places the hand-off views in a test chip and checks them as
+a chip team would first, from the kit's technology and cell views and the files
+in ``build/views/`` alone (``VIEWS_DIR`` names another folder). The block is
+placed in R0 with the 20 um halo near the chip's south-west corner, so that
+``clk`` faces it. The chip's TopMetal2 straps are laid over the block as given
+under Supplies, and each block signal pin is joined to a chip pin of its own
+name and routed. Each corner is timed in a session of its own with only that
+corner's model loaded. The port budgets of mode ``func`` are set outside the
+block, counted from the mean clock arrival at the register that ``cfr.sdc``
+names. The figures are compared with the block's own timing from ``cfr.v``,
+``cfr.spef`` and ``cfr.sdc`` at the same corner, without case analysis, as the
+models were written. The block's GDS is placed in a chip GDS at the same
+position. ``make chip-views-fails`` runs the same check on an abstract with one
+input pin moved under the obstruction, which must fail in the floorplan and the
+route. The test chip's netlist, floorplan and constraints are test inputs in
+``tests/cases/``, not a design.
+
+On the views of commit 10a7b2e:
+
+==============  ===============================================================
+item            result
+==============  ===============================================================
+grid            50 straps, a TopVia2 array at every one of the 1,512 crossings
+                with a supply pin of the same net, connectivity check clean on
+                ``VDD`` and ``VSS``
+route           142 nets, 0 router violations, 0 antenna violations
+timing, slow    setup and hold at all 141 signal pins, worst setup +0.399 ns,
+                hold +0.481 ns, within 0.149 ns of the block's own timing in
+                every port group
+timing, fast    worst setup +2.297 ns, hold +0.140 ns, within 0.074 ns
+GDS             nothing of the block on TopMetal2 or TopVia2, every TopVia2 cut
+                of the chip on the block's TopMetal1
+==============  ===============================================================
+
+Inputs read about half the early to late spread of the reference register
+(0.13 ns slow, 0.06 ns fast) better in the chip than in the block's own timing.
+That timing launches inputs at the register's late arrival for setup and its
+early arrival for hold, whereas the chip counts from the mean. The models keep
+the scan-mode reset bypass, so ``rst_n`` has a recovery check at every flop,
+which gives the worst setup in the chip at the slow corner. Sign-off, with
+``scan_mode`` held at 0, times ``rst_n`` to the synchronizer alone. The
+chip's routers end their wires on the signal pins inside the obstruction.
+
+What was checked, and by which run
+----------------------------------
+
+==========================================  ==================================================
+view or fact                                run
+==========================================  ==================================================
+layout, DRC (862 rules), LVS, timing,       whole sign-off of commit 10a7b2e (runs record of
+IR drop at the feed points, power           the whole sign-off)
+``cfr.gds`` layers, nothing on TopMetal2    ``make gds-layers`` and ``make chip-views``
+``cfr.lef``, ``cfr_slow.lib``,              ``make views`` (sizes, pins, arcs) and
+``cfr_fast.lib``, supply crossings          ``make chip-views`` (placed in a test chip)
+``cfr.v`` against the RTL                   ``make equiv``, and sign-off's equiv and rtl
+scan chains in ``cfr.v``                    ``make scan-shift``
+clock insertion and register skew           ``make clock-insertion``
+==========================================  ==================================================
+
+Not checked: the SRAM macros' insides, which are black boxes in DRC and LVS;
+metal density; dynamic IR drop and current density; the views in a chip with
+its own cells, clock tree, DRC or LVS; the test chip's timing with a real chip
+clock tree, since its pins drive the block directly.
+

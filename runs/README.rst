@@ -40,12 +40,19 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `route_repair`_                3848013  8        routed repair       +0.201    0.00      0         0        layout of b4b406f, hold +0.104 ns
 `route_repair`_                3848013  8        routed repair       +0.201    0.00      0         0        layout of 059fe41, hold +0.130 ns
 `signoff`_                     3848013  8        whole sign-off      +0.408    0.00      0         0        116,128 cells, hold +0.136 ns, PASS
+`supply_feed`_                 3848013  8        ir check            n/a       n/a       n/a       n/a      layout of 059fe41, VDD 0.071%, VSS 0.084%
+`hold_repair`_                 3848013  8        routed repair       +0.203    0.00      0         0        layout of b27ba33, 778 hold cells (4,665)
+`signoff`_                     3848013  8        whole sign-off      +0.320    0.00      0         0        110,520 cells, hold +0.049 ns, PASS
+`worst_paths`_                 3848013  8        routed layout       +0.203    0.00      0         0        layout of b27ba33, flow's extraction
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
 `clock_tree`_. Synthesis slacks are the synthesis tool's own estimate of the layout. The
 pictures ``placed.png`` and ``routed.png`` are written by ``make picture`` and
-``make routed-picture`` from the placed and repaired DEFs of commit 059fe41.
+``make routed-picture`` from the placed and repaired DEFs of commit b27ba33,
+the layout of the latest whole sign-off. They show the SRAMs, the placement
+density, where each unit's registers lie and the pin groups. The record of the
+whole sign-off holds the latest run, with the earlier one beside it.
 
 .. _first_synthesis: first_synthesis.rst
 .. _num_gen: num_gen.rst
@@ -58,3 +65,6 @@ pictures ``placed.png`` and ``routed.png`` are written by ``make picture`` and
 .. _rtl_names: rtl_names.rst
 .. _route_repair: route_repair.rst
 .. _signoff: signoff.rst
+.. _supply_feed: supply_feed.rst
+.. _hold_repair: hold_repair.rst
+.. _worst_paths: worst_paths.rst

@@ -42,5 +42,8 @@ the crossings.
 
 Not modelled: the TopVia2 arrays themselves (a feed point is an ideal source
 on TopMetal1), dynamic drop, and current density, which sign-off does not
-judge (its per-segment currents are in the run's ir folder). The drop on the
-layout of the hold repair is that of the whole sign-off in its own record.
+judge (its per-segment currents are in the run's ir folder).
+
+The whole sign-off of commit 10a7b2e, on the layout of the hold repair, fed at
+the same 1,512 points, measured 0.069% on ``VDD`` (0.826 mV) and 0.042% on
+``VSS`` (0.500 mV) at 78.2 mW. The block then uses 2.3% of the limit.
