@@ -70,7 +70,11 @@ def main():
     if not copied:
         sys.exit("gds.py: no port label found")
 
-    layout.write(args.out)
+    # no time stamps in the library and structure headers, so that the same layout gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {args.out}, {len(used)} cells, {copied} port labels on the pin datatype")
 
 
