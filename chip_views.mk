@@ -1,6 +1,7 @@
 VIEWS_DIR ?= build/views
 CHIP_VIEWS_DIR := build/chip_views
 CHIP_VIEWS_FAULT := tests/cases/chip_views_bad_abstract.py
+CHIP_VIEWS_MODEL_FAULT := tests/cases/chip_views_bad_model.py
 
 .PHONY: chip-views chip-views-fails
 
@@ -47,23 +48,28 @@ endef
 chip-views:
 	@$(call chip_views_run,$(VIEWS_DIR),$(CHIP_VIEWS_DIR)/check)
 
-# The same check on an abstract with one signal input moved inside the block, under the obstruction, must fail on
-# that pin in the floorplan and the route, and pass the rest.
+# The same check on views with two faults must fail on each of them and pass the rest: an abstract with one signal
+# input moved inside the block, under the obstruction (the floorplan and the route fail on that pin), and a slow
+# model without the setup arc of another input (the slow timing fails on that pin).
 chip-views-fails:
 	@rm -rf $(CHIP_VIEWS_DIR)/bad; mkdir -p $(CHIP_VIEWS_DIR)/bad/views
 	@$(PYTHON) $(CHIP_VIEWS_FAULT) --lef $(VIEWS_DIR)/cfr.lef --out $(CHIP_VIEWS_DIR)/bad/views/cfr.lef \
 		> $(CHIP_VIEWS_DIR)/bad/moved_pin.txt
-	@for file in cfr_slow.lib cfr_fast.lib cfr.v cfr.spef cfr.sdc cfr.gds; do \
+	@$(PYTHON) $(CHIP_VIEWS_MODEL_FAULT) --lib $(VIEWS_DIR)/cfr_slow.lib --out $(CHIP_VIEWS_DIR)/bad/views/cfr_slow.lib \
+		--skip $$(cat $(CHIP_VIEWS_DIR)/bad/moved_pin.txt) > $(CHIP_VIEWS_DIR)/bad/arc_pin.txt
+	@for file in cfr_fast.lib cfr.v cfr.spef cfr.sdc cfr.gds; do \
 		ln -s $(abspath $(VIEWS_DIR))/$$file $(CHIP_VIEWS_DIR)/bad/views/$$file; \
 	done
-	@pin=$$(cat $(CHIP_VIEWS_DIR)/bad/moved_pin.txt); log=$(CHIP_VIEWS_DIR)/bad/check.log; \
+	@pin=$$(cat $(CHIP_VIEWS_DIR)/bad/moved_pin.txt); arc=$$(cat $(CHIP_VIEWS_DIR)/bad/arc_pin.txt); \
+	log=$(CHIP_VIEWS_DIR)/bad/check.log; \
 	( $(call chip_views_run,$(CHIP_VIEWS_DIR)/bad/views,$(CHIP_VIEWS_DIR)/bad/check) ) > $$log 2>&1; status=$$?; \
 	grep -h "^[a-z -]*: \(PASS\|FAIL\)" $$log; \
-	if [ $$status -ne 0 ] && grep -q "^chip-views: FAIL (floorplan, route)$$" $$log \
+	if [ $$status -ne 0 ] && grep -q "^chip-views: FAIL (floorplan, route, timing slow)$$" $$log \
 		&& grep -qF "floorplan: FAIL (pin $$pin lies 100.00 um inside" $$log \
-		&& grep -q "^route: FAIL ([0-9]* router violations on $$(echo $$pin | sed 's/[][]/\\&/g')[;,]" $$log; then \
-		echo "chip-views-fails: PASS (the check fails on the abstract that $(CHIP_VIEWS_FAULT) makes, on pin $$pin in the floorplan and the route alone)"; \
+		&& grep -q "^route: FAIL ([0-9]* router violations on $$(echo $$pin | sed 's/[][]/\\&/g')[;,]" $$log \
+		&& grep -qF "timing slow: FAIL (no setup check at 1 pins ($$arc);" $$log; then \
+		echo "chip-views-fails: PASS (the check fails on the views that $(CHIP_VIEWS_FAULT) and $(CHIP_VIEWS_MODEL_FAULT) make: on pin $$pin in the floorplan and the route, on the setup arc of $$arc in the slow timing, and nowhere else)"; \
 	else \
-		echo "chip-views-fails: FAIL (exit $$status where a miss of pin $$pin in the floorplan and the route alone was due, see $$log)"; \
+		echo "chip-views-fails: FAIL (exit $$status where misses of pin $$pin in the floorplan and the route and of $$arc in the slow timing alone were due, see $$log)"; \
 		exit 1; \
 	fi

@@ -236,9 +236,11 @@ block, counted from the mean clock arrival at the register that ``cfr.sdc``
 names. The figures are compared with the block's own timing from ``cfr.v``,
 ``cfr.spef`` and ``cfr.sdc`` at the same corner, without case analysis, as the
 models were written. The block's GDS is placed in a chip GDS at the same
-position. ``make chip-views-fails`` runs the same check on an abstract with one
-input pin moved under the obstruction, which must fail in the floorplan and the
-route. The test chip's netlist, floorplan and constraints are test inputs in
+position. ``make chip-views-fails`` runs the same check on views with two
+faults: an abstract with one input pin moved under the obstruction, which must
+fail in the floorplan and the route on that pin, and a slow model without the
+setup arc of another input, which must fail in the slow timing on that pin;
+every other item must pass. The test chip's netlist, floorplan and constraints are test inputs in
 ``tests/cases/``, not a design.
 
 On the views of commit 10a7b2e:
