@@ -240,10 +240,11 @@ position. ``make chip-views-fails`` runs the same check on views with two
 faults: an abstract with one input pin moved under the obstruction, which must
 fail in the floorplan and the route on that pin, and a slow model without the
 setup arc of another input, which must fail in the slow timing on that pin;
-every other item must pass. The test chip's netlist, floorplan and constraints are test inputs in
-``tests/cases/``, not a design.
+every other item must pass. The test chip's netlist, floorplan and constraints
+are test inputs in ``tests/cases/``, not a design.
 
-On the views of commit 10a7b2e:
+On the views of release 1.0 (commit 4db1eb3, the same layout as the whole
+sign-off of commit 10a7b2e), from the release's ``make signoff``:
 
 ==============  ===============================================================
 item            result
@@ -276,7 +277,10 @@ What was checked, and by which run
 view or fact                                run
 ==========================================  ==================================================
 layout, DRC (862 rules), LVS, timing,       whole sign-off of commit 10a7b2e (runs record of
-IR drop at the feed points, power           the whole sign-off)
+IR drop at the feed points, power           the whole sign-off); ``make signoff`` and
+                                            ``signoff run --release`` of release 1.0,
+                                            commit 4db1eb3 (runs record of release 1.0)
+the views' sizes and SHA-256 sums           ``make views`` of release 1.0 (release notes)
 ``cfr.gds`` layers, nothing on TopMetal2    ``make gds-layers`` and ``make chip-views``
 ``cfr.lef``, ``cfr_slow.lib``,              ``make views`` (sizes, pins, arcs) and
 ``cfr_fast.lib``, supply crossings          ``make chip-views`` (placed in a test chip)

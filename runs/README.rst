@@ -12,10 +12,9 @@ the placement rows have no route overflow or DRC count. There the overflow
 column gives the density overflow at the end of global placement. The clock tree
 and route rows are the flow's own figures, on the built tree, with wires
 estimated from the placement and extracted after routing. The rows of the
-first whole sign-off, the layout checks and the whole sign-off are routed
-layouts judged by sign-off, with extracted parasitics; the routed repair rows
-are the flow's own timing on extracted wires. From the
-route on, the overflow is that of global routing and the DRC count the
+first whole sign-off, the layout checks, the whole sign-off and the release
+are routed layouts judged by sign-off, with extracted parasitics; the routed
+repair rows are the flow's own timing on extracted wires. From the route on, the overflow is that of global routing and the DRC count the
 router's.
 
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
@@ -44,6 +43,7 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `hold_repair`_                 3848013  8        routed repair       +0.203    0.00      0         0        layout of b27ba33, 778 hold cells (4,665)
 `signoff`_                     3848013  8        whole sign-off      +0.320    0.00      0         0        110,520 cells, hold +0.049 ns, PASS
 `worst_paths`_                 3848013  8        routed layout       +0.203    0.00      0         0        layout of b27ba33, flow's extraction
+`release`_                     3848013  8        release             +0.320    0.00      0         0        commit 4db1eb3, two runs PASS, views
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
@@ -68,3 +68,4 @@ whole sign-off holds the latest run, with the earlier one beside it.
 .. _supply_feed: supply_feed.rst
 .. _hold_repair: hold_repair.rst
 .. _worst_paths: worst_paths.rst
+.. _release: release.rst

@@ -1,0 +1,95 @@
+Almada-CFR release 1.0
+======================
+
+Release 1.0 of the Almada-CFR hard macro is the routed layout built at commit
+4db1eb3 (RTL of commit 3848013, ``NUM_GEN`` = 8, eight pulse generators, ten
+SRAM macros, 110,520 placed cells). Built from a clean checkout of that commit
+by ``make signoff``, it ended in ``SIGNOFF PASS``, and ``signoff run
+signoff/cfr.toml --release``, with the release bars, ended in ``SIGNOFF PASS``
+on the same build, both with 29 checks passed. The runs, their times and every figure are in the runs
+record of release 1.0. The integration notes describe the block's outline,
+pins, budgets, supplies, clock, reset, scan and metal fill.
+
+Hand-off views
+--------------
+
+``make views`` at commit 4db1eb3 writes the views to ``build/views/`` from the
+routed layout; ``make signoff`` and ``make test`` build them too. The chip team
+checks what it receives against these sizes and SHA-256 sums, which the clean
+checkout's build gave and a rebuild of the same commit gives again:
+
+================  ===========  ================================================================
+file              bytes        SHA-256
+================  ===========  ================================================================
+``cfr.lef``            86,429  a4c12c598be4543a6332ad13c57bacf62321a1f764f43cc8838259342a808e76
+``cfr_slow.lib``      466,879  fa0a95a07a7726a58f8e908c9e725402b40a21af49c0e9df3c886a7573a855de
+``cfr_fast.lib``      468,203  0a77f0cb4d2278f92753c5a277016d3c2f96fffdf1ffa708b2f8c645eeb63ba3
+``cfr.v``          14,452,112  9d03a9bf84d34494536301daeec6f39acbf8523ab118c2ded84980a532aed367
+``cfr.spef``      157,228,786  abc448f51c4d81c58c07106332a30a47c503483361189258da035c9f57725317
+``cfr.sdc``            65,246  23cbebec92c32fcd1f3683f6d1839b1e7388017367c565de1c2d00e1ffdca7a2
+``cfr.gds``       118,134,306  18685792de213c0742a2ba4c678884327f5edbd1cdda9d06db5c16732cd6a917
+================  ===========  ================================================================
+
+The routed DEF from which they come is the layout of the earlier whole
+sign-off, with the SHA-256::
+
+    1c3899d63a8d624108d04a9f48279b98b82b1c14d9910165f637aa53b38f0fbb  final.def
+
+``make chip-views`` placed these views in a test chip: the chip's 50
+TopMetal2 straps joined to the block's supply pins at all 1,512 crossings,
+142 nets routed to every signal pin with 0 router and 0 antenna violations,
+setup and hold at all 141 signal pins (slow: setup +0.399 ns, hold
++0.481 ns; fast: setup +2.297 ns, hold +0.140 ns), each model within
+0.149 ns of the block's own timing in every port group (5% of the period is
+0.446 ns), and nothing of the block on TopMetal2 or TopVia2.
+
+Main figures
+------------
+
+From the ``make signoff`` run of release 1.0, at 5% derates, 0.27 ns setup and
+0.05 ns hold uncertainty, with extracted parasitics:
+
+================================  ==================================================
+figure                            release 1.0
+================================  ==================================================
+clock                             112 MHz (8.928 ns), one clock ``clk``
+setup, ``func``                   +0.320 / +2.794 / +3.150 ns (slow, typical, fast)
+hold, ``func``                    +0.179 / +0.102 / +0.049 ns
+setup, ``shift``                  +26.850 ns and up
+hold, ``shift``                   +0.179 / +0.101 / +0.049 ns
+clock insertion                   0.993 to 2.603 ns at the clock sinks (slow, late)
+register skew, port skew          0.488 ns (project's check), 0.295 ns
+clock slew                        102.7 ps
+die                               3,040 x 1,900 um, 5.776 mm2
+placed cells, cell area           110,520, 1.722 mm2 (macros 2.423 mm2)
+power, workload                   78.2 mW
+static IR drop at the feed        VDD 0.069%, VSS 0.042% (limit 3%)
+points
+DRC, LVS                          0 markers (862 rules), LVS clean
+================================  ==================================================
+
+Open items
+----------
+
+Nothing is on the pending list, and no check failed. These remain open or were
+not checked, each with its cause:
+
+- Mutant 13, ``~scan_mode`` stuck at 1 in the prototype store's read enable,
+  survives (29 of 30 and 20 of 20 mutants caught). The bench sees only the
+  ports, and only a scan window that ends inside a rebuild would show the
+  fault, whose taps the specification does not fix.
+- Sign-off does not check metal density (the block carries no fill), the
+  inside of the SRAM macros (black boxes in DRC and LVS), glitch power
+  (activity from a zero-delay run), dynamic IR drop or current density.
+- 1,370 of 40,396 compare points of the rtl check (multipliers and the
+  rebuild's products) rest on 20,000 random cycles, not on a proof.
+- 110,520 placed cells against the planned 105,000 (5% over), from the clock
+  tree and the 778 hold cells added after placement (106,317 placed).
+- About 117 hold cells on scan links that would keep about 0.09 ns of hold
+  slack without them; the hold repair pads endpoints that met hold narrowly
+  at an earlier stage.
+- The logic of generators 2, 3, 6 and 7 lies 0.8 to 1.3 mm west of its pulse
+  buffer, which lengthens one of the two worst setup groups; setup still has
+  +0.320 ns at the slow corner.
+- The test of the views in a chip has pins only: no chip cells, clock tree,
+  DRC or LVS. Both models rest on one extraction.
