@@ -2,6 +2,7 @@ VIEWS_DIR ?= build/views
 CHIP_VIEWS_DIR := build/chip_views
 CHIP_VIEWS_FAULT := tests/cases/chip_views_bad_abstract.py
 CHIP_VIEWS_MODEL_FAULT := tests/cases/chip_views_bad_model.py
+CHIP_VIEWS_SUPPLY_FAULT := tests/cases/chip_views_bad_supply.py
 
 .PHONY: chip-views chip-views-fails
 
@@ -48,28 +49,34 @@ endef
 chip-views:
 	@$(call chip_views_run,$(VIEWS_DIR),$(CHIP_VIEWS_DIR)/check)
 
-# The same check on views with two faults must fail on each of them and pass the rest: an abstract with one signal
-# input moved inside the block, under the obstruction (the floorplan and the route fail on that pin), and a slow
-# model without the setup arc of another input (the slow timing fails on that pin).
+# The same check on views with three faults must fail on each of them and pass the rest: an abstract with one
+# signal input moved inside the block, under the obstruction (the floorplan and the route fail on that pin), and
+# without one shape of its VDD pin (the GDS check finds that strap of the block without a via of the chip; the grid
+# item, which reads the abstract, cannot see it), and a slow model without the setup arc of another input (the slow
+# timing fails on that pin).
 chip-views-fails:
 	@rm -rf $(CHIP_VIEWS_DIR)/bad; mkdir -p $(CHIP_VIEWS_DIR)/bad/views
-	@$(PYTHON) $(CHIP_VIEWS_FAULT) --lef $(VIEWS_DIR)/cfr.lef --out $(CHIP_VIEWS_DIR)/bad/views/cfr.lef \
+	@$(PYTHON) $(CHIP_VIEWS_FAULT) --lef $(VIEWS_DIR)/cfr.lef --out $(CHIP_VIEWS_DIR)/bad/moved_pin.lef \
 		> $(CHIP_VIEWS_DIR)/bad/moved_pin.txt
+	@$(PYTHON) $(CHIP_VIEWS_SUPPLY_FAULT) --lef $(CHIP_VIEWS_DIR)/bad/moved_pin.lef \
+		--out $(CHIP_VIEWS_DIR)/bad/views/cfr.lef > $(CHIP_VIEWS_DIR)/bad/dropped_strap.txt
 	@$(PYTHON) $(CHIP_VIEWS_MODEL_FAULT) --lib $(VIEWS_DIR)/cfr_slow.lib --out $(CHIP_VIEWS_DIR)/bad/views/cfr_slow.lib \
 		--skip $$(cat $(CHIP_VIEWS_DIR)/bad/moved_pin.txt) > $(CHIP_VIEWS_DIR)/bad/arc_pin.txt
 	@for file in cfr_fast.lib cfr.v cfr.spef cfr.sdc cfr.gds; do \
 		ln -s $(abspath $(VIEWS_DIR))/$$file $(CHIP_VIEWS_DIR)/bad/views/$$file; \
 	done
 	@pin=$$(cat $(CHIP_VIEWS_DIR)/bad/moved_pin.txt); arc=$$(cat $(CHIP_VIEWS_DIR)/bad/arc_pin.txt); \
-	log=$(CHIP_VIEWS_DIR)/bad/check.log; \
+	strap=$$(cat $(CHIP_VIEWS_DIR)/bad/dropped_strap.txt); log=$(CHIP_VIEWS_DIR)/bad/check.log; \
 	( $(call chip_views_run,$(CHIP_VIEWS_DIR)/bad/views,$(CHIP_VIEWS_DIR)/bad/check) ) > $$log 2>&1; status=$$?; \
 	grep -h "^[a-z -]*: \(PASS\|FAIL\)" $$log; \
-	if [ $$status -ne 0 ] && grep -q "^chip-views: FAIL (floorplan, route, timing slow)$$" $$log \
+	if [ $$status -ne 0 ] && grep -q "^chip-views: FAIL (floorplan, route, timing slow, gds)$$" $$log \
 		&& grep -qF "floorplan: FAIL (pin $$pin lies 100.00 um inside" $$log \
 		&& grep -q "^route: FAIL ([0-9]* router violations on $$(echo $$pin | sed 's/[][]/\\&/g')[;,]" $$log \
-		&& grep -qF "timing slow: FAIL (no setup check at 1 pins ($$arc);" $$log; then \
-		echo "chip-views-fails: PASS (the check fails on the views that $(CHIP_VIEWS_FAULT) and $(CHIP_VIEWS_MODEL_FAULT) make: on pin $$pin in the floorplan and the route, on the setup arc of $$arc in the slow timing, and nowhere else)"; \
+		&& grep -qF "timing slow: FAIL (no setup check at 1 pins ($$arc);" $$log \
+		&& grep -qF "gds: FAIL (1 of the block's" $$log \
+		&& grep -qF "straps without a TopVia2 cut of the chip, first at x = $$strap um in the block)" $$log; then \
+		echo "chip-views-fails: PASS (the check fails on the views that $(CHIP_VIEWS_FAULT), $(CHIP_VIEWS_SUPPLY_FAULT) and $(CHIP_VIEWS_MODEL_FAULT) make: on pin $$pin in the floorplan and the route, on the VDD strap at x = $$strap um in the GDS, on the setup arc of $$arc in the slow timing, and nowhere else)"; \
 	else \
-		echo "chip-views-fails: FAIL (exit $$status where misses of pin $$pin in the floorplan and the route and of $$arc in the slow timing alone were due, see $$log)"; \
+		echo "chip-views-fails: FAIL (exit $$status where misses of pin $$pin in the floorplan and the route, of the VDD strap at x = $$strap um in the GDS and of $$arc in the slow timing alone were due, see $$log)"; \
 		exit 1; \
 	fi

@@ -236,12 +236,16 @@ block, counted from the mean clock arrival at the register that ``cfr.sdc``
 names. The figures are compared with the block's own timing from ``cfr.v``,
 ``cfr.spef`` and ``cfr.sdc`` at the same corner, without case analysis, as the
 models were written. The block's GDS is placed in a chip GDS at the same
-position. ``make chip-views-fails`` runs the same check on views with two
-faults: an abstract with one input pin moved under the obstruction, which must
-fail in the floorplan and the route on that pin, and a slow model without the
-setup arc of another input, which must fail in the slow timing on that pin;
-every other item must pass. The test chip's netlist, floorplan and constraints
-are test inputs in ``tests/cases/``, not a design.
+position, and each of the block's 62 TopMetal1 supply straps, as the block's
+own GDS draws them, must carry TopVia2 cuts of the chip. ``make
+chip-views-fails`` runs the same check on views with three faults: an abstract
+with one input pin moved under the obstruction, which must fail in the
+floorplan and the route on that pin; the same abstract without one shape of
+its ``VDD`` pin, which must fail in the GDS on that strap (the grid item reads
+the abstract and cannot see it); and a slow model without the setup arc of
+another input, which must fail in the slow timing on that pin. Every other
+item must pass. The test chip's netlist, floorplan and constraints are test
+inputs in ``tests/cases/``, not a design.
 
 On the views of release 1.0 (commit 4db1eb3, the same layout as the whole
 sign-off of commit 10a7b2e), from the release's ``make signoff``:
@@ -260,6 +264,11 @@ timing, fast    worst setup +2.297 ns, hold +0.140 ns, within 0.074 ns
 GDS             nothing of the block on TopMetal2 or TopVia2, every TopVia2 cut
                 of the chip on the block's TopMetal1
 ==============  ===============================================================
+
+The GDS item's check that every supply strap of the block carries cuts came
+after the release commit. Run on the same views in the project's build (whose
+manifest equals the release's), it found all 62 straps joined by the 4,536
+cuts.
 
 Inputs read about half the early to late spread of the reference register
 (0.13 ns slow, 0.06 ns fast) better in the chip than in the block's own timing.

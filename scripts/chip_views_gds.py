@@ -127,12 +127,16 @@ def main():
     # the chip's vias land on the block's own TopMetal1, as drawn in its GDS
     cuts = db.Region()
     metal = db.Region()
+    straps = db.Region()
     for layer_index in chip.layer_indexes():
         number = chip.get_info(layer_index).layer
         if number == numbers["TopVia2"]:
             cuts += db.Region(top.begin_shapes_rec(layer_index))
         elif number == numbers[SUPPLY_PIN_LAYER] and len(placed) == 1:
             metal += db.Region(block.begin_shapes_rec(layer_index)).transformed(placed[0].cplx_trans)
+            # the block's own supply straps, drawn in its top cell (the SRAMs' insides left out)
+            straps += db.Region(block.shapes(layer_index)).transformed(placed[0].cplx_trans)
+    straps.merge()
     off = cuts - metal
     print(f"gds: {cuts.count()} TopVia2 cuts of the chip, {off.count()} of them off the block's {SUPPLY_PIN_LAYER}")
     if not cuts.count():
@@ -141,10 +145,22 @@ def main():
         problems.append(f"{off.count()} TopVia2 cuts of the chip off the block's {SUPPLY_PIN_LAYER}, first at "
                         f"{off.bbox().center().to_dtype(chip.dbu)}")
 
+    # every supply strap of the block, as its own GDS draws it, is joined to the chip by cuts of its own, whatever
+    # the abstract says
+    unjoined = straps.not_interacting(cuts)
+    print(f"gds: {straps.count()} {SUPPLY_PIN_LAYER} supply straps in {master}'s own cell, {unjoined.count()} of them "
+          f"without a TopVia2 cut of the chip")
+    if not straps.count():
+        problems.append(f"{master}'s own cell has no {SUPPLY_PIN_LAYER} strap")
+    elif not unjoined.is_empty():
+        first = min(unjoined.each(), key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom)).bbox()
+        problems.append(f"{unjoined.count()} of the block's {straps.count()} {SUPPLY_PIN_LAYER} straps without a "
+                        f"TopVia2 cut of the chip, first at x = {first.center().x * chip.dbu - x:.2f} um in the block")
+
     shapes = sum(in_chip.values())
     summary = (f"{args.gds}: {master} from {args.block_gds} at ({x:.2f}, {y:.2f}) {orientation}, {shapes} shapes, "
                f"none on {' or '.join(CHIP_LAYERS)}; {cuts.count()} TopVia2 cuts of the chip, all on the block's "
-               f"{SUPPLY_PIN_LAYER}")
+               f"{SUPPLY_PIN_LAYER}, on every one of its {straps.count()} supply straps")
     if problems:
         print(f"gds: FAIL ({'; '.join(problems)})")
         return 1
