@@ -41,7 +41,10 @@ TopMetal2 straps joined to the block's supply pins at all 1,512 crossings,
 setup and hold at all 141 signal pins (slow: setup +0.399 ns, hold
 +0.481 ns; fast: setup +2.297 ns, hold +0.140 ns), each model within
 0.149 ns of the block's own timing in every port group (5% of the period is
-0.446 ns), and nothing of the block on TopMetal2 or TopVia2.
+0.446 ns), and nothing of the block on TopMetal2 or TopVia2. A check added to
+the chip test after the release commit, that each of the block's 62 TopMetal1
+supply straps in its GDS carries TopVia2 cuts of the chip, passed on the same
+views (commit 044b95c).
 
 Main figures
 ------------

@@ -155,6 +155,12 @@ Its failing twin (``make chip-views-fails``, in CI) failed as it must, on the
 moved pin ``burst_strobe`` in the floorplan and the route and on the removed
 setup arc of ``cin_tvalid`` in the slow timing, and passed the other items.
 
+After the release commit, commit 044b95c added to the GDS item a check that
+each of the block's TopMetal1 supply straps, as its GDS draws them, carries
+TopVia2 cuts of the chip, and a dropped ``VDD`` shape to the failing twin. On
+the same views, in the project's build, the GDS item passed with all 62 straps
+joined; the twin failed on the dropped strap as it must.
+
 Open at the release
 -------------------
 
