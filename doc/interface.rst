@@ -49,10 +49,12 @@ block takes one sample at every edge.
 
 The sample taken at edge ``t`` leaves on ``cout_tdata`` in the cycle that
 ends at edge ``t + 542``, with ``cout_tvalid`` equal to the ``cin_tvalid`` of
-edge ``t``. A zero sample's slot therefore has ``cout_tvalid`` low, and its
-``cout_tdata`` carries the zero sample less any cancellation pulse that covers
-it, which the predistorter ignores. For the first 542 edges after reset,
-``cout_tvalid`` is low and ``cout_tdata`` is zero.
+edge ``t``. A zero sample's slot therefore has ``cout_tvalid`` low. From
+release 1.1 its ``cout_tdata`` is zero (I and Q both 0), also where a
+cancellation pulse covers it, because the predistorter's adaptation capture
+reads ``cout_tdata`` at every edge. In release 1.0 such a slot carried the
+zero sample less any cancellation pulse that covered it. For the first 542
+edges after reset, ``cout_tvalid`` is low and ``cout_tdata`` is zero.
 
 ``cout_tready`` low does not hold the output. An edge at which
 ``cout_tvalid`` is high and ``cout_tready`` low sets the ``overrun`` flag,
@@ -211,7 +213,8 @@ reset in mid-prototype                      the prototype-loaded flag is clear a
                                             contents are not trusted
 clear and an event in one cycle             the flag stays set
 ``cout_tready`` low                         output not held; ``overrun`` set when ``cout_tvalid`` is high
-edge without ``cin_tvalid``                 a zero sample enters; its slot leaves with ``cout_tvalid`` low
+edge without ``cin_tvalid``                 a zero sample enters; its slot leaves with ``cout_tvalid`` low and,
+                                            from release 1.1, ``cout_tdata`` zero
 transfer during reset                       none: ``cin_tready`` and ``pkt_tready`` are low
 ==========================================  =====================================================================
 

@@ -309,7 +309,9 @@ Latency
 The composite latency is 542 cycles: a sample taken at rising edge ``t`` is
 presented on ``cout_tdata`` with ``cout_tvalid`` in the cycle that ends at
 rising edge ``t + 542``. ``cout_tvalid`` then equals the ``cin_tvalid`` of
-edge ``t``, so a zero sample keeps its slot with ``cout_tvalid`` low.
+edge ``t``, so a zero sample keeps its slot with ``cout_tvalid`` low. From
+release 1.1 the composite output registers load zero in such a slot, whatever
+cancellation covers it (see Release 1.1 change).
 
 With ``L`` the cycles from a peak's edge to the cycle in which tap 0 meets the
 delayed sample ``n - 511`` at the subtraction, and ``P`` the stages after the
@@ -638,3 +640,85 @@ die of 3,040 um by 1,900 um has 2.888 mm2 of free rows, and a starting
 utilization of 56.05%. The project's floorplan check measures utilization,
 die, pin sides, macro orientation, keep-outs and routing layers on every
 placed layout, with a tolerance of one point on utilization.
+
+Release 1.1 change
+------------------
+
+Release 1.1 sends ``cout_tdata`` as zero in every slot with ``cout_tvalid``
+low. It is made as an engineering change on release 1.0's routed layout, so
+release 1.0's RTL, model, bench and scripts stay as they are and ``make``
+still rebuilds that layout. The RTL, model and bench changes are patches in
+``eco/``, which make applies to copies under ``build/eco/source``.
+
+RTL. The composite output registers in ``cfr`` load
+``result_valid ? result_data : 0`` in place of ``result_data``. Nothing else
+changes, so the latency, ``cout_tvalid``, the flags and every other port
+keep their release 1.0 behaviour. After reset both the registers and
+``result_valid`` are zero, so the first slot after reset leaves with zero
+data as before.
+
+Cells. The change needs one two-input AND gate for each of the 32 data
+registers and a buffer tree for the valid, since the kit's Liberty allows a
+fanout of eight.
+
+=====  ==================  ==============================================================
+count  cell                place and connection
+=====  ==================  ==============================================================
+32     ``sg13g2_and2_1``   ``cout_zero_gate_K``, beside data register ``K``; A from a
+                           branch buffer, B from the net at the register's D pin, X to D
+6      ``sg13g2_buf_2``    ``cout_valid_branch_G``, at the centre of group ``G`` of data
+                           registers; input from the trunk, output to the group's gates
+1      ``sg13g2_buf_4``    ``cout_valid_trunk``, beside the valid source
+                           ``u_reduction.output_valid[3]``; drives the six branch buffers
+=====  ==================  ==============================================================
+
+The data registers lie 1,494 to 2,452 um from the west edge and 639 to 767
+um from the south edge, and the valid source lies at (1,609, 899) um. They
+are taken in order of x and cut into groups wherever two neighbours lie more
+than 100 um apart, and a group of more than eight is split evenly. That gives
+six groups of 4, 7, 6, 6, 6 and 3 registers. The valid source then drives
+three pins (``cout_tvalid``'s D, the scan input of the next flop in its chain
+and the trunk), the trunk six and each branch at most seven.
+
+Placement. Fill cells are removed, every start cell is locked, each new
+cell is put on its register, on its group's centre or beside the valid
+source, and the legalizer moves only the new cells into the nearest free
+sites. Fill cells then go back into the sites that are left. A start cell
+that moves stops the stage.
+
+Nets. Each of the 32 nets at a data register's D pin loses that pin and
+gains the gate's B input. The register's scan input stays on the net that it
+was on, so the chains are unchanged (for bit 0 the scan input and the D pin
+share one net). The valid source's net gains the trunk's input. With the 39
+new nets (32 gate outputs, the trunk's and six branches'), 72 nets lose their
+wires and are routed again by an incremental global route and a detailed
+route. No other net is planned to change.
+
+Timing. In release 1.0's own extraction the 32 D pins have setup slack of
+7.540 ns at the slow corner (bit 15) and hold slack of 0.119 ns at the fast
+corner (bit 6), and ``cout_tvalid``'s D pin 7.88 ns and 0.18 ns. The gate adds
+one cell to each data path and the valid branch adds two buffers and up to
+1.1 mm of wire to a path of about 2.6 ns, against a period of 8.928 ns. Hold
+slack can only grow, since every touched path gains delay. No timing repair
+is planned. The stage reports the worst touched end point before and after at
+both corners and stops if one falls below 0 ns of setup or 0.05 ns of hold.
+The output paths from the registers to ``cout_tdata`` do not change, so the
+port budgets and the views' output arcs stay as in release 1.0.
+
+Scan. The data registers keep their scan inputs and chain order. In shift
+the gates are not on the path. In capture (``scan_en`` low) a data register
+takes its gate's output, as in functional mode.
+
+Frozen figures. The ECO's sign-off configuration compares the final layout
+with release 1.0's routed DEF and keeps ports, pins, pin order, outline, the
+clock tree and placement (no start cell moved or removed). Fill cells are
+excepted, since they give way to the new cells. The netlist, logic, base
+layers and metal are not kept, because the change adds cells and wires by
+design. Its goals follow the plan: 39 cells added, none removed or moved, and
+at most 72 nets routed again.
+
+Views. Pins and outline are frozen and the abstract closes every layer up to
+TopMetal1 over the whole block, so the abstract is expected to equal release
+1.0's byte for byte. The netlist, SPEF and GDS change. The timing models
+hold only port arcs, which do not pass through the new cells, so they are
+expected to change at most in the last digits of the output paths' loads.
