@@ -3,7 +3,7 @@ WORST_PATHS_LAYOUT ?= $(FLOW_DIR)
 WORST_PATHS_DIR := build/pictures_paths/worst_paths
 WORST_PATHS_RECORD := runs/worst_paths.rst
 
-.PHONY: worst-paths
+.PHONY: worst-paths worst-paths-fails
 
 # $(call worst_paths_table,check,corner,mode)
 worst_paths_table = $(WORST_PATHS_DIR)/$(1)_$(2)_$(3).tsv
@@ -37,3 +37,23 @@ worst-paths:
 		--table $(call worst_paths_table,setup,slow,func) \
 		--table $(call worst_paths_table,hold,fast,func) \
 		--table $(call worst_paths_table,hold,fast,shift)
+
+# a driver with loads and routed wire but no parasitics fits no class, so the record must not be written
+WORST_PATHS_FAULT := tests/cases/worst_paths_routed_driver.py
+worst-paths-fails:
+	@test -f $(call worst_paths_table,setup,slow,func) || { echo "worst-paths-fails: FAIL (no $(call worst_paths_table,setup,slow,func), run make worst-paths first)"; exit 1; }
+	@rm -f $(WORST_PATHS_DIR)/routed_driver.*
+	@$(PYTHON) $(WORST_PATHS_FAULT) $(call worst_paths_table,setup,slow,func) $(WORST_PATHS_DIR)/routed_driver.tsv
+	@log=$(WORST_PATHS_DIR)/routed_driver.log; \
+	$(PYTHON) scripts/worst_paths.py --commit test --out $(WORST_PATHS_DIR)/routed_driver.rst \
+		--table $(WORST_PATHS_DIR)/routed_driver.tsv \
+		--table $(call worst_paths_table,hold,fast,func) \
+		--table $(call worst_paths_table,hold,fast,shift) > $$log 2>&1; status=$$?; \
+	if [ $$status = 1 ] && grep -q "^worst-paths: FAIL (driver .* has 2 loads and 85.00 um of routed wire but no extracted parasitics" $$log \
+		&& [ ! -e $(WORST_PATHS_DIR)/routed_driver.rst ]; then \
+		cat $$log; \
+		echo "worst-paths-fails: PASS (the record is refused on the table that $(WORST_PATHS_FAULT) makes)"; \
+	else \
+		cat $$log; \
+		echo "worst-paths-fails: FAIL (exit $$status where a refusal of the routed driver was due, see $$log)"; exit 1; \
+	fi

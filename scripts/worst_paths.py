@@ -10,7 +10,7 @@ COLUMNS = [
     "rank", "group", "slack_ns", "start", "end", "arrival_ns", "required_ns", "launch_clock_ns",
     "capture_clock_ns", "cells", "buffers", "length_um", "span_um", "cell_delay_ns", "wire_delay_ns",
     "start_delay_ns", "wire_cap_pf", "max_fanout", "longest_hop_um", "longest_hop_delay_ns",
-    "longest_hop_fanout", "longest_hop_driver_ns",
+    "longest_hop_fanout", "longest_hop_driver_ns", "unannotated_points",
 ]
 CORNERS = {"slow": "The slow corner (1.08 V, 125 C)", "fast": "The fast corner (1.32 V, -40 C)"}
 
@@ -27,6 +27,18 @@ UNITS = {
     "u_reset_sync": "reset synchronizer",
 }
 GENERATOR_UNITS = {"u_generator": "generator", "u_pulse_buffer": "pulse buffer"}
+
+# outputs that the RTL leaves open on purpose
+OPEN_OUTPUTS = {
+    ("RM_IHPSG13_2P_1024x32_c2_bm_bist", "A_DOUT"): "the read data of port A, through which the pulse buffers and the "
+                                                    "delay line are only written",
+}
+DRIVER_FIELDS = ["pin", "cell", "net", "loads", "wire_um", "touching"]
+DRIVER_CLASSES = {
+    "unloaded": "outputs whose net has no load",
+    "abutted": "nets with no routed wire whose every load pin touches the driver pin",
+    "one point": "nets that the router joined at one point, with no wire length",
+}
 
 
 class CannotRun(Exception):
@@ -66,6 +78,17 @@ def read_table(path):
     for key in ("layout", "corner", "mode", "check", "period_ns", "unannotated_drivers"):
         if key not in meta:
             raise CannotRun(f"{path} has no '# {key}' line")
+    drivers = []
+    for entry in meta.get("unannotated_driver", []):
+        fields = entry.split("\t")
+        if len(fields) != len(DRIVER_FIELDS):
+            raise CannotRun(f"{path}: unannotated driver line {entry!r} has {len(fields)} fields, "
+                            f"{len(DRIVER_FIELDS)} were due")
+        drivers.append(dict(zip(DRIVER_FIELDS, fields)))
+    count = int(meta["unannotated_drivers"][0].partition(" of ")[0])
+    if len(drivers) != count:
+        raise CannotRun(f"{path} lists {len(drivers)} unannotated drivers and counts {count}")
+    meta["drivers"] = drivers
     if not ended or len(rows) != PATH_COUNT:
         raise CannotRun(f"{path} holds {len(rows)} paths and {'an' if ended else 'no'} end line, {PATH_COUNT} were due")
     return meta, rows
@@ -87,6 +110,64 @@ def unit(pin, end):
     if first not in UNITS:
         raise CannotRun(f"no unit known for {pin}")
     return UNITS[first], None
+
+
+def driver_class(driver):
+    """Why a driver has no extracted wire, or CannotRun where none of the classes explains it."""
+    loads = int(driver["loads"])
+    wire = driver["wire_um"]
+    if loads == 0:
+        return "unloaded"
+    if wire == "-" and driver["touching"] == "1":
+        return "abutted"
+    if wire != "-" and float(wire) == 0:
+        return "one point"
+    routed = "no routed wire" if wire == "-" else f"{float(wire):,.2f} um of routed wire"
+    raise CannotRun(f"driver {driver['pin']} ({driver['cell']}) on net {driver['net']} has {loads} loads and "
+                    f"{routed} but no extracted parasitics, which no class of driver explains")
+
+
+def drivers_paragraph(meta, rows, earlier):
+    """The drivers without extracted wire by class, and whether a listed path passes through one."""
+    drivers = meta["drivers"]
+    through = [row for row in rows if row["unannotated_points"] > 0]
+    if through:
+        ranks = ", ".join(str(int(row["rank"])) for row in through)
+        on_paths = (f"The paths ranked {ranks} pass through one of them, so their wire delay on that net "
+                    "is not counted.")
+    else:
+        on_paths = "No listed path passes through one of them."
+    count, _, total = meta["unannotated_drivers"][0].partition(" of ")
+    if not drivers:
+        return f"Every one of the {int(total):,} drivers had extracted wire."
+    for other_meta in earlier:
+        if other_meta["drivers"] == drivers:
+            return f"The same {int(count):,} of {int(total):,} drivers had no extracted wire. {on_paths}"
+    classes = {}
+    for driver in drivers:
+        classes.setdefault(driver_class(driver), []).append(driver)
+    text = [f"{int(count):,} of {int(total):,} drivers had no extracted wire."]
+    for name, members in sorted(classes.items(), key=lambda item: -len(item[1])):
+        cells = {}
+        for driver in members:
+            key = (driver["cell"], re.sub(r"\[\d+\]$", "", driver["pin"].rsplit("/", 1)[-1]))
+            cells.setdefault(key, []).append(driver)
+        where = []
+        for (cell, pin), group in sorted(cells.items(), key=lambda item: -len(item[1])):
+            instances = len({driver["pin"].rsplit("/", 1)[0] for driver in group})
+            described = OPEN_OUTPUTS.get((cell, pin)) if name == "unloaded" else None
+            where.append((f"{len(group):,} on " if len(cells) > 1 else "")
+                         + f"pin ``{pin}`` of {instances} {'instances' if instances > 1 else 'instance'} of ``{cell}``"
+                         + (f", {described}" if described else ""))
+        share = "All of them" if len(classes) == 1 else f"{len(members):,}"
+        shown = members[:1] + members[-1:] if len(members) > 1 else members
+        examples = " and ".join(f"``{driver['net']}`` from ``{driver['pin']}``" for driver in shown)
+        text.append(f"{share} are {DRIVER_CLASSES[name]}, on {'; '.join(where)}. "
+                    f"{'Examples are' if len(members) > 1 else 'It is'} {examples}.")
+    if set(classes) == {"unloaded"}:
+        text.append("With no load these nets carry no timing path, so no wire delay is missing from any path.")
+    text.append(on_paths)
+    return " ".join(text)
 
 
 def named(kind, index):
@@ -306,18 +387,19 @@ def main():
             "distance of every wire between successive pins of the path, so it is shorter than the routed "
             "wire. In a unit pair, k stands for the same generator index at both ends and j for another."), ""]
         earlier = []
+        earlier_drivers = []
         for meta, rows in tables:
             corner = meta["corner"][0]
             mode = meta["mode"][0]
             check = meta["check"][0]
-            unannotated, _, drivers = meta["unannotated_drivers"][0].partition(" of ")
             groups = grouped(rows)
             title = f"{check.capitalize()} at the {corner} corner, ``{mode}``"
             lines += [title, "-" * len(title), ""]
             lines.append(wrapped(
                 f"{CORNERS[corner]} in mode ``{mode}`` (clock period {float(meta['period_ns'][0]):.3f} ns). "
-                f"{int(unannotated):,} of {int(drivers):,} drivers had no extracted wire."
+                f"{drivers_paragraph(meta, rows, earlier_drivers)}"
             ))
+            earlier_drivers.append(meta)
             lines.append("")
             if check == "setup":
                 lines += [wrapped(setup_paragraph(groups, float(meta["period_ns"][0]))), ""]

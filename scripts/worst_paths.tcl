@@ -92,6 +92,49 @@ proc launch_clock_arrival {end} {
     return [lindex $arrivals end]
 }
 
+# drivers without extracted wire, with their net, loads, routed wire and whether every load touches the driver
+with_output_to_variable annotation_text { report_parasitic_annotation -report_unannotated }
+set unannotated_pins [dict create]
+foreach line [split $annotation_text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "worst_paths.tcl: unannotated driver $name is not one pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set net_name -
+    set loads 0
+    set wire_length -
+    set touching 1
+    if {$net ne "NULL"} {
+        set net_name [$net getName]
+        set loads [fanout $pin]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set wire_length [format %.2f [expr {[$wire getLength] / double($dbu)}]]
+        }
+        set driver_box [$iterm getBBox]
+        foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} continue
+            set box [$load getBBox]
+            if {[$box xMin] > [$driver_box xMax] || [$box xMax] < [$driver_box xMin] ||
+                    [$box yMin] > [$driver_box yMax] || [$box yMax] < [$driver_box yMin]} {
+                set touching 0
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            set touching 0
+        }
+    }
+    dict set unannotated_pins [get_full_name $pin] [list [get_property [$pin instance] ref_name] $net_name $loads \
+        $wire_length $touching]
+}
+if {[dict size $unannotated_pins] != $unannotated + $partial} {
+    error "worst_paths.tcl: [dict size $unannotated_pins] unannotated drivers listed, [expr {$unannotated + $partial}] counted"
+}
+
 proc by_slack {a b} {
     expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}
 }
@@ -147,12 +190,15 @@ puts $table "# mode $mode"
 puts $table "# check $check"
 puts $table "# period_ns [ns [[lindex [all_clocks] 0] period]]"
 puts $table "# unannotated_drivers [expr {$unannotated + $partial}] of $driver_count"
+dict for {name facts} $unannotated_pins {
+    puts $table "# unannotated_driver [join [concat [list $name] $facts] \t]"
+}
 if {$other ne ""} {
     puts $table "# worst_other_hold [join $other \t]"
 }
 puts $table [join {rank group slack_ns start end arrival_ns required_ns launch_clock_ns capture_clock_ns \
     cells buffers length_um span_um cell_delay_ns wire_delay_ns start_delay_ns wire_cap_pf max_fanout longest_hop_um \
-    longest_hop_delay_ns longest_hop_fanout longest_hop_driver_ns} \t]
+    longest_hop_delay_ns longest_hop_fanout longest_hop_driver_ns unannotated_points} \t]
 
 set rank 0
 foreach end $worst {
@@ -177,11 +223,15 @@ foreach end $worst {
     set wire_cap 0.0
     set max_fanout 0
     set longest {0 0.0 0 0.0}
+    set unannotated_points [dict exists $unannotated_pins [get_full_name $start_pin]]
     set driver_delay [expr {$start_delay eq "" ? 0.0 : $start_delay}]
     set previous [lindex $points 0]
     lassign [pin_location $start_pin] previous_x previous_y
     foreach point [lrange $points 1 end] {
         set pin [$point pin]
+        if {[dict exists $unannotated_pins [get_full_name $pin]]} {
+            incr unannotated_points
+        }
         lassign [pin_location $pin] x y
         set step [expr {[$point arrival] - [$previous arrival]}]
         set driver [$previous pin]
@@ -217,7 +267,7 @@ foreach end $worst {
         $cells $buffers [format %.1f [expr {$length / double($dbu)}]] [format %.1f [expr {$span / double($dbu)}]] \
         [ns $cell_delay] [ns $wire_delay] [expr {$start_delay eq "" ? "-" : [ns $start_delay]}] [format %.4f [expr {$wire_cap * 1e12}]] $max_fanout \
         [format %.1f [expr {[lindex $longest 0] / double($dbu)}]] [ns [lindex $longest 1]] [lindex $longest 2] \
-        [ns [lindex $longest 3]]] \t]
+        [ns [lindex $longest 3]] $unannotated_points] \t]
 }
 puts $table "# end $rank paths"
 close $table
