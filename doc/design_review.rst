@@ -226,3 +226,170 @@ Floorplan review
        shrinks to 3,040 um by 1,900 um (1.6:1) for a measured 56.05%.
      - floorplan check, runs record of the die
      - passes (56.05%)
+
+Release 1.1 change review
+-------------------------
+
+The plan of the release 1.1 change was reviewed from the requirements, the
+specification and the release 1.0 layout alone. Release 1.0 figures are the
+layout tool's reading of its routed layout and extraction. Figures called the
+trial come from the plan's cells, connections and placement applied to a copy
+of that layout, then routed incrementally and extracted, with its views
+written and its timing read at both corners in functional mode only. The trial
+is not the release 1.1 layout. All hold slacks include the constraints' 50 ps
+of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 18 16
+
+   * - id
+     - failing case
+     - fix
+     - cover
+     - status
+   * - DR-25
+     - Serious. The plan routes 72 nets again, expects no other net to
+       change and sets a goal of at most 72 nets routed again. The router
+       rips up neighbours to clear the violations of its first pass (14 on
+       Metal2 in the trial). The trial changed the wires of 85 nets, the 72
+       planned and 13 others. Among them are two clock leaf nets (one clocks
+       ``cout_tdata[0]`` and ``cout_tdata[7]``), three scan enable and two
+       reset buffer nets, and the net from the ``cout_tdata[13]`` register to
+       its output buffer. Release 1.0's own repair stage did the same. It
+       routed 121 nets again and 130 changed, one of the extra ones a clock
+       net. The goal then fails, and the stage's timing report, which covers
+       only the planned nets, does not see the others.
+     - The goal allows for the router's neighbours (at most 100 nets, against
+       85 in the trial). The stage lists every net whose wires changed outside
+       the plan, puts the end points that they reach into its timing
+       comparison, and reports the clock latency of the sinks of a changed
+       clock net. The stage also runs the antenna check after routing, since
+       the trial's global route found one antenna violation on the new nets
+       (mended by a jumper, none after routing).
+     - ECO stage report of the changed nets, frozen check of sign-off
+     - open
+   * - DR-26
+     - Minor. "Hold slack can only grow" does not hold for the other loads of
+       the 33 existing nets routed again, which gain no cell. In the trial
+       ``u_reduction.output_data[3][31]`` SCD (a load of bit 5's D net) fell
+       from 0.268 to 0.226 ns at the fast corner and
+       ``u_reduction.output_data[3][5]`` SCD from 0.287 to 0.256 ns. End points
+       on no planned net lost up to 6 ps through coupling. None came near a
+       limit, the worst touched end point after the trial being
+       ``g_gen[7].u_generator.out_q[12]`` SCD at 0.104 ns. The design's worst
+       hold, 0.042 ns at ``g_gen[4].u_pulse_buffer.read_data[24]`` SCD, is
+       below the stage's 0.05 ns and untouched, so a rule on the design's
+       worst would stop every run. The change also allows repair where it
+       makes timing worse, while the plan only stops.
+     - The stage compares the slack of every end point before and after, at
+       both corners in ``func`` and ``shift``. Where an end point loses slack
+       and ends below 0.05 ns of hold or 0 ns of setup, its hold is repaired
+       or the stage stops. The sentence on hold is replaced by the measured
+       change.
+     - ECO stage report, timing in the ECO's sign-off at both corners and
+       modes
+     - open
+   * - DR-27
+     - Minor. The goals of 39 cells added and none removed count fill cells
+       unless fill is left out of them. The plan excepts fill from the
+       placement item only. In the trial, putting the fill back added 111 fill
+       cells under new names, removed 113 and changed the master of 25 in
+       place, besides the 39 new cells.
+     - The except list names the fill cells (``FILLER_*``) with a reason, and
+       the goals count cells other than fill.
+     - frozen check of sign-off
+     - open
+   * - DR-28
+     - Minor. The plan expects the timing models to change only in the last
+       digits and the output arcs to stay as in release 1.0. The new wires
+       couple to the 1.1 mm nets from the output registers to the east edge.
+       In the trial the net of ``cout_tdata[25]`` rose from 97.8 to 105.2 fF
+       and its clock-to-output arc grew by 43 ps at the slow corner and 18 ps
+       at the fast one. 21 of the 62 outputs changed by 1 ps or more at the
+       slow corner. The views' constraints change too, because the register
+       nearest the mean clock arrival, the reference pin of every port delay,
+       moved to ``u_peak_detector.data_pipe[5][4]``, so all 282 port delay
+       lines differ. The abstract came out equal to release 1.0's byte for
+       byte, as planned.
+     - The plan names the netlist, SPEF, GDS, both timing models and the
+       constraints as new views of release 1.1 and gives the largest change
+       of a port arc. Only the abstract is held equal.
+     - views' manifest against release 1.0's, chip test of the views, port
+       budgets in the ECO's sign-off
+     - open
+   * - DR-29
+     - Note. An invalid slot under a pulse. ``output_data`` and
+       ``output_valid`` of the reduction load at the same edges through the
+       three transport stages, so ``result_valid`` and ``result_data`` always
+       belong to one slot. A simulation of ``cfr_reduction`` with the plan's
+       output register gave, in three following slots: a valid sample
+       (1000, 100) under a pulse of (4000, -2000) quarter LSB leaves as
+       (0, 600) with ``cout_tvalid`` high. The next slot, invalid under the
+       same pulse, has ``result_data`` (-1000, 500) and ``result_valid`` low,
+       and the registers load (0, 0). The next valid slot without a pulse
+       passes unchanged.
+     - None needed. The gate acts only where ``result_valid`` is low.
+     - bench run with pulses over invalid slots against the patched model,
+       equivalence of the ECO's netlist with the patched RTL
+     - open
+   * - DR-30
+     - Note. The first slot after reset and the first 542. The output
+       registers and ``output_valid`` are reset, and ``output_valid[0]``
+       stays low until the delay line's live bit rises, so ``cout_tdata`` is
+       zero and ``cout_tvalid`` low through edge ``r + 544`` as in release
+       1.0. No pulse can play before one is swapped in after reset, so no
+       slot near a reset carried a cancellation in release 1.0 either.
+     - None needed.
+     - ``reset`` bench run, four-state simulation on the ECO's netlist
+     - open
+   * - DR-31
+     - Note. Scan shift and capture. The data registers are
+       ``sg13g2_sdfrbpq_1``, and each D net also feeds the SCD of another
+       flop (for bit 0, its own). In the trial all 12,469 SCD and 12,478 SCE
+       pins keep their drivers and only the 32 D pins change, so the chains
+       are unchanged. In shift SCE is high and the gates are off the path.
+       In capture a register takes ``result_valid`` and its data bit through
+       its gate.
+     - None needed.
+     - scan shift simulation through every chain on the ECO's netlist
+     - open
+   * - DR-32
+     - Note. Sites and fanout. The registers lie at x = 1,494.24 to
+       2,451.84 um and y = 638.82 to 767.34 um, and the valid source at
+       (1,609.44, 899.64) um, as the plan gives. The grouping gives 4, 7, 6,
+       6, 6 and 3 registers, and the loads of 3, 6 and at most 7 are within
+       the kit's fanout of 8. The free sites hold only fill cells. The 80 um
+       by 90 um around the 17 registers between x = 1,855 and 1,935 um
+       holds 1,968 fill sites, room for 358 cells of five sites
+       (``sg13g2_and2_1`` and ``sg13g2_buf_2`` are five sites wide). In the
+       trial every gate was placed within 7.62 um of its register (15 in the
+       next row), no start cell moved, and the trunk net is 1,242 um long
+       with 0.17 pF.
+     - None needed.
+     - ECO stage report (placement, no start cell moved), electrical check
+       of the ECO's sign-off
+     - open
+   * - DR-33
+     - Note. Timing of the new paths. The plan's release 1.0 figures are
+       confirmed: 7.540 ns setup (bit 15), 0.119 ns hold (bit 6, bit 26 the
+       same) and 7.879 ns and 0.181 ns at ``cout_tvalid``'s D. In the trial
+       the data registers' worst setup is 6.800 ns at the slow corner
+       (bit 23) and their worst hold 0.163 ns at the fast (bit 6). The
+       longest valid branch, to ``cout_tdata[8]``, arrives at 3.457 ns at
+       the slow corner with 6.973 ns of setup slack and has 0.406 ns of hold
+       at the fast. ``cout_tvalid``'s D has 7.849 ns and 0.191 ns. No slew,
+       capacitance or fanout limit is broken.
+     - None needed.
+     - ECO stage report, timing in the ECO's sign-off
+     - open
+   * - DR-34
+     - Note. Behaviour that the interface description fixes elsewhere. The
+       plan changes ``cout_tdata`` only in slots with ``cout_tvalid`` low. The
+       latency of 542, ``cout_tvalid``, the ``overrun`` flag (taken from
+       ``cout_tvalid``), the zero output for the first 542 edges after reset
+       and the rule of no logic after an output's last flop are kept, since
+       the gate lies before the register.
+     - None needed.
+     - ``workload`` figures (latency), ``reset`` bench run, overrun case
+     - open
