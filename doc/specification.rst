@@ -692,18 +692,29 @@ was on, so the chains are unchanged (for bit 0 the scan input and the D pin
 share one net). The valid source's net gains the trunk's input. With the 39
 new nets (32 gate outputs, the trunk's and six branches'), 72 nets lose their
 wires and are routed again by an incremental global route and a detailed
-route. No other net is planned to change.
+route. The detailed router also reworks some neighbouring nets to clear the
+shorts of its first pass (13 in the plan's review trial, DR-25), so the stage
+lists every net whose wires changed and the goal allows 28 such nets. The
+trunk and branch nets are routed with three times the layers' spacing,
+because they run beside the long nets from the output registers' Q pins to
+the east edge, and coupling onto those nets moves the block's clock-to-output
+(DR-28).
 
 Timing. In release 1.0's own extraction the 32 D pins have setup slack of
 7.540 ns at the slow corner (bit 15) and hold slack of 0.119 ns at the fast
 corner (bit 6), and ``cout_tvalid``'s D pin 7.88 ns and 0.18 ns. The gate adds
 one cell to each data path and the valid branch adds two buffers and up to
-1.1 mm of wire to a path of about 2.6 ns, against a period of 8.928 ns. Hold
-slack can only grow, since every touched path gains delay. No timing repair
-is planned. The stage reports the worst touched end point before and after at
-both corners and stops if one falls below 0 ns of setup or 0.05 ns of hold.
-The output paths from the registers to ``cout_tdata`` do not change, so the
-port budgets and the views' output arcs stay as in release 1.0.
+1.1 mm of wire to a path of about 2.6 ns, against a period of 8.928 ns. The
+data and valid paths gain delay, so their hold slack grows, but the other
+loads of the 33 existing nets routed again, and end points near the new
+wires, can lose slack (DR-26). No timing repair is planned. The stage
+reports the worst touched end point before and after at both corners, and
+compares the slack of every end point before and after in the layout mode,
+which times functional and shift paths together. It stops if an end point
+that lost slack ends below 0 ns of setup or 0.05 ns of hold.
+The output paths from the registers to ``cout_tdata`` keep their cells but
+not their neighbours, so their clock-to-output can change through coupling
+(DR-28).
 
 Scan. The data registers keep their scan inputs and chain order. In shift
 the gates are not on the path. In capture (``scan_en`` low) a data register
@@ -711,14 +722,17 @@ takes its gate's output, as in functional mode.
 
 Frozen figures. The ECO's sign-off configuration compares the final layout
 with release 1.0's routed DEF and keeps ports, pins, pin order, outline, the
-clock tree and placement (no start cell moved or removed). Fill cells are
-excepted, since they give way to the new cells. The netlist, logic, base
+clock tree and placement (no start cell moved or removed). Fill cells give
+way to the new cells, and the check does not compare fill cells, so they need
+no exception (DR-27). The netlist, logic, base
 layers and metal are not kept, because the change adds cells and wires by
 design. Its goals follow the plan: 39 cells added, none removed or moved, and
-at most 72 nets routed again.
+at most 100 nets routed again (the 72 of the stage and up to 28 that the
+router reworks).
 
 Views. Pins and outline are frozen and the abstract closes every layer up to
 TopMetal1 over the whole block, so the abstract is expected to equal release
-1.0's byte for byte. The netlist, SPEF and GDS change. The timing models
-hold only port arcs, which do not pass through the new cells, so they are
-expected to change at most in the last digits of the output paths' loads.
+1.0's byte for byte. The netlist, SPEF and GDS change, and so do both timing
+models, whose output arcs follow the coupling on the output nets, and the
+constraints, whose port delays refer to the register nearest the mean clock
+arrival, which the re-extracted clock nets can move (DR-28).
