@@ -188,3 +188,5 @@ include layout_checks.mk
 include views.mk
 include chip_views.mk
 include records.mk
+include eco.mk
+include eco_tests.mk

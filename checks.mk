@@ -24,12 +24,15 @@ $(CHECKS_DIR)/layout.v: $(LAYOUT_DEF) $(CHECKS_DIR)/layout.source
 
 # equivalence with the RTL, scan held off
 EQUIV_DIR := $(CHECKS_DIR)/equiv
-EQUIV_HINTS := $(FLOW_DIR)/synth/stages
+# the RTL and synthesized netlist that the checks compare with, the release's unless named
+CHECK_RTL ?= $(RTL)
+EQUIV_SYNTH ?= $(FLOW_DIR)/synth.v
+EQUIV_HINTS ?= $(FLOW_DIR)/synth/stages
 
 # written each time, since the generator count can come from the command line
-$(EQUIV_DIR)/reference.v: $(RTL) tools/checks.mk checks-source
+$(EQUIV_DIR)/reference.v: $(CHECK_RTL) tools/checks.mk checks-source
 	@mkdir -p $(dir $@)
-	$(call equiv_reference,$(RTL),$@) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	$(call equiv_reference,$(CHECK_RTL),$@) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
 # $(call equiv_case,name,reference,netlist): one proof in its own folder, its exit code and seconds in result
 define equiv_case
@@ -43,12 +46,12 @@ define equiv_case
 	start=$$(date +%s); $(call equiv_run,$(EQUIV_DIR)/$(1)); echo "$$? $$(($$(date +%s) - start))" > $(EQUIV_DIR)/$(1)/result
 endef
 
-equiv: $(EQUIV_DIR)/reference.v $(FLOW_DIR)/synth.v $(LAYOUT_NETLIST)
-	$(call equiv_case,synthesized,$(EQUIV_DIR)/reference.v,$(FLOW_DIR)/synth.v)
+equiv: $(EQUIV_DIR)/reference.v $(EQUIV_SYNTH) $(LAYOUT_NETLIST)
+	$(call equiv_case,synthesized,$(EQUIV_DIR)/reference.v,$(EQUIV_SYNTH))
 	$(call equiv_case,layout,$(EQUIV_DIR)/reference.v,$(LAYOUT_NETLIST))
 	@read synth_status synth_seconds < $(EQUIV_DIR)/synthesized/result; \
 	read layout_status layout_seconds < $(EQUIV_DIR)/layout/result; \
-	summary="$(FLOW_DIR)/synth.v exit $$synth_status in $$synth_seconds s, $(LAYOUT_NETLIST) exit $$layout_status in $$layout_seconds s"; \
+	summary="$(EQUIV_SYNTH) exit $$synth_status in $$synth_seconds s, $(LAYOUT_NETLIST) exit $$layout_status in $$layout_seconds s"; \
 	if [ $$synth_status = 0 ] && [ $$layout_status = 0 ]; then \
 		echo "equiv: PASS ($$summary)"; \
 	else \
@@ -114,12 +117,15 @@ scan-shift-fails: $(LAYOUT_NETLIST)
 RESET_DIR := $(CHECKS_DIR)/reset_x
 RESET_BENCH := scripts/reset_x_tb.sv
 RESET_FAULT := tests/cases/checks_reset_x_generator.patch
+# the design that the check simulates, the release's RTL unless named
+RESET_SOURCES ?= $(RTL)
+RESET_LABEL ?= RTL
 
-reset-x:
+reset-x: $(RESET_SOURCES)
 	@mkdir -p $(RESET_DIR)
-	@$(call reset_x_sim,$(RTL),$(RESET_BENCH),$(RESET_DIR)/reset_x.log); status=$$?; \
+	@$(call reset_x_sim,$(RESET_SOURCES),$(RESET_BENCH),$(RESET_DIR)/reset_x.log); status=$$?; \
 	if [ $$status = 0 ] && grep -q "^RESET X PASS" $(RESET_DIR)/reset_x.log; then \
-		echo "reset-x: PASS (RTL: $$(grep -h '^checked' $(RESET_DIR)/reset_x.log))"; \
+		echo "reset-x: PASS ($(RESET_LABEL): $$(grep -h '^checked' $(RESET_DIR)/reset_x.log))"; \
 	else \
 		grep -h "FAIL\|rror" $(RESET_DIR)/reset_x.log | head -20; \
 		echo "reset-x: FAIL (see $(RESET_DIR)/reset_x.log)"; exit 1; \

@@ -1,6 +1,8 @@
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
+# the routed layout that the views are written from, the flow's own unless named
+VIEWS_LAYOUT ?= $(FLOW_DIR)
 VIEWS := cfr.lef cfr_slow.lib cfr_fast.lib cfr.v cfr.spef cfr.sdc cfr.gds
-VIEWS_INPUTS := $(FLOW_DIR)/final.def $(SDC) flow/settings.tcl flow/views.tcl
+VIEWS_INPUTS := $(VIEWS_LAYOUT)/final.def $(SDC) flow/settings.tcl flow/views.tcl
 
 .PHONY: views views-fails
 views: $(VIEWS_DIR)/manifest.txt
@@ -10,15 +12,15 @@ $(addprefix $(VIEWS_DIR)/,cfr.lef cfr.v cfr.sdc cfr_slow.lib cfr_fast.lib) &: $(
 	@mkdir -p $(VIEWS_DIR)/logs
 	@for part in abstract slow fast; do \
 		echo "views: $$part"; \
-		VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$$part $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/$$part.log) \
+		FLOW_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$$part $(call layout,flow/views.tcl,$(VIEWS_DIR)/logs/$$part.log) \
 			|| { tail -20 $(VIEWS_DIR)/logs/$$part.log; exit 1; }; \
 	done
 
 # extracted parasitics and layout as the flow wrote them
-$(VIEWS_DIR)/cfr.spef: $(FLOW_DIR)/final.def
+$(VIEWS_DIR)/cfr.spef: $(VIEWS_LAYOUT)/final.def
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/final.spef $@
-$(VIEWS_DIR)/cfr.gds: $(FLOW_DIR)/final.gds
+	cp $(VIEWS_LAYOUT)/final.spef $@
+$(VIEWS_DIR)/cfr.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -109,7 +111,7 @@ $(VIEWS_DIR)/manifest.txt: private export VIEWS_SANITY = $(views_sanity)
 $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
 	@rm -f $@
 	@for file in $(VIEWS); do test -s $(VIEWS_DIR)/$$file || { echo "views: FAIL $$file missing or empty"; exit 1; }; done
-	@awk "$$VIEWS_SANITY" $(FLOW_DIR)/final.def $(VIEWS_DIR)/cfr.lef $(VIEWS_DIR)/cfr_slow.lib $(VIEWS_DIR)/cfr_fast.lib
+	@awk "$$VIEWS_SANITY" $(VIEWS_LAYOUT)/final.def $(VIEWS_DIR)/cfr.lef $(VIEWS_DIR)/cfr_slow.lib $(VIEWS_DIR)/cfr_fast.lib
 	@cd $(VIEWS_DIR) && { \
 		printf '%-14s %11s  %s\n' file bytes sha256; \
 		for file in $(VIEWS); do \
@@ -124,7 +126,7 @@ views-fails: $(VIEWS_DIR)/manifest.txt
 	@mkdir -p $(VIEWS_DIR)/bad
 	@cp $(VIEWS_DIR)/cfr_slow.lib $(VIEWS_DIR)/bad/cfr_slow.lib
 	@cp $(VIEWS_DIR)/cfr_slow.lib $(VIEWS_DIR)/bad/cfr_fast.lib
-	@! awk "$$VIEWS_SANITY" $(FLOW_DIR)/final.def $(VIEWS_DIR)/cfr.lef $(VIEWS_DIR)/bad/cfr_slow.lib \
+	@! awk "$$VIEWS_SANITY" $(VIEWS_LAYOUT)/final.def $(VIEWS_DIR)/cfr.lef $(VIEWS_DIR)/bad/cfr_slow.lib \
 		$(VIEWS_DIR)/bad/cfr_fast.lib > $(VIEWS_DIR)/bad/sanity.log
 	@grep "FAIL .* outputs have no shorter clock-to-output at the fast corner" $(VIEWS_DIR)/bad/sanity.log
 	@echo "views-fails: PASS (the view checks fail on a fast model that is the slow one)"
