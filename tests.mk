@@ -34,8 +34,15 @@ function:
 layout-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run signoff/cfr.toml --only placement,macros,grid,routing,antenna,parasitics,slack,constrained,exceptions,sdc,clocks,electrical -j 6 --out build/signoff_layout
 
-# every result from a clean checkout to GDS, the whole sign-off and the project's own checks
-# (SIGNOFF_FLAGS=--record adds the run's row to runs/signoff.csv)
+# Both layouts from a clean checkout to GDS, release 1.0's and the release 1.1 change made on it, the project's
+# own checks on each, and the whole sign-off of both configurations side by side
+# (SIGNOFF_FLAGS=--record adds the runs' rows to runs/signoff.csv).
 signoff: final
 	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final feed-points-current clock-insertion gds-layers views chip-views
-	signoff run signoff/cfr.toml -j 6 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-checks eco-reset-x-fails eco-bench-fails eco-gating-mutants eco-views eco-chip-views eco-picture
+	@mkdir -p build/signoff
+	@signoff run signoff/cfr.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1 & release=$$!; \
+	signoff run signoff/cfr_eco.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/cfr_eco.log 2>&1 & change=$$!; \
+	wait $$release; release_status=$$?; wait $$change; change_status=$$?; \
+	cat build/signoff/cfr.log build/signoff/cfr_eco.log; \
+	[ $$release_status = 0 ] && [ $$change_status = 0 ]
