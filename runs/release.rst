@@ -8,6 +8,9 @@ stamps the time, and in the failing twin of the chip test of the views. Its
 routed DEF has the SHA-256 ``1c3899d63a8d...``, the same as the whole
 sign-off's layout (commit b27ba33), so the figures are the same.
 
+The RTL has been frozen since commit 3848013. An RTL change after it needs a
+reason from a report, a review or a failing test.
+
 Both runs were made in one fresh clone of commit 4db1eb3 with an empty
 ``HOME`` (``env -i`` with ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``
 and ``PYTHON`` alone), one after the other on the same build. The project's
@@ -125,6 +128,15 @@ bench                             8 runs, 1.0 samples per cycle, latency 542,
 coverage, mutants                 100% lines, 99.6% branches; 29 of 30 and 20 of 20
 ================================  ==================================================
 
+The excerpt of the run keeps only the floorplan check's verdict. On the
+project's build of the same layout (routed DEF with the same SHA-256), the
+check gives::
+
+    PASS die: 3040 x 1900 um, 1.600:1 with the long side east-west, 5.776 mm2 (limit 7.0 mm2)
+    PASS utilization: 55.93% (1615153 um2 of cells on 2887605 um2 of free rows), target 56.0% within 1.0 points
+    PASS scan chains: 8 chains of 1559, 1559, 1558, 1559, 1558, 1559, 1558, 1559 flops
+    PASS routing layers: signals Metal2-Metal5, clocks Metal4-Metal5, nothing on TopMetal2
+
 Hand-off views
 --------------
 
@@ -169,15 +181,32 @@ with its cause:
 
 - Mutant 13 survives (``rtl/cfr_sram_1p.v:18``, ``~scan_mode`` stuck at 1 in
   the prototype store's read enable). The bench sees only the ports, and only
-  a scan window that ends inside a rebuild would show it.
+  a scan window that ends inside a rebuild would show it. The specification
+  does not fix which taps such a rebuild writes, so the model cannot predict
+  them.
 - Not checked by sign-off: metal density, the SRAM macros' insides, glitch
   power (activity from a zero-delay run), dynamic IR drop and current density.
   The release run also left out the kit's extra DRC rules, which the
   ``make signoff`` run checked.
 - The rtl check rests 1,370 of its 40,396 compare points on 20,000 random
   cycles.
-- 110,520 placed cells against the planned 105,000; about 117 hold cells on
-  scan links that would meet hold without them; generators 2, 3, 6 and 7
-  placed 0.8 to 1.3 mm from their pulse buffers.
+- 110,520 placed cells against the planned 105,000 (5% over).
+  ``NUM_GEN`` was chosen at placement, where eight gave 106,752 cells and
+  seven 100,457, and the clock tree and hold cells came after.
+- About 117 hold cells sit on scan links that would keep about 0.09 ns of
+  hold slack without them on the routed wires, because the hold repair pads
+  endpoints that met hold narrowly at an earlier stage. Clocking the SRAMs
+  earlier would lower the need at their inputs, and was not tried.
+- The register skew of 0.488 ns (limit 0.6 ns) is mostly that of the SRAM
+  read registers, which are clocked late on purpose.
+- The logic of generators 2, 3, 6 and 7 lies 0.8 to 1.3 mm west of its pulse
+  buffer, which lengthens the pulse buffer to generator paths, one of the two
+  worst setup groups.
 - The chip test of the views has pins only, with no chip cells, clock tree,
-  DRC or LVS.
+  DRC or LVS. The abstract closes every layer up to TopMetal1 over the whole
+  block, and both timing models rest on one extraction.
+- The chip test's failing twin covers a moved signal pin and a missing setup
+  arc, and since commit 044b95c a dropped supply shape. A missing TopVia2 row
+  in the chip grid was seen to fail by hand only. At release 1.0, before the
+  GDS item's strap check, a supply shape missing from the abstract would have
+  passed the chip test.
