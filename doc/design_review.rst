@@ -231,7 +231,8 @@ Release 1.1 change review
 -------------------------
 
 The plan of the release 1.1 change was reviewed from the requirements, the
-specification and the release 1.0 layout alone. Release 1.0 figures are the
+specification and the release 1.0 layout alone. The status column gives the
+outcome on the layout of release 1.1 (commit 8913d5e) and its checks. Release 1.0 figures are the
 layout tool's reading of its routed layout and extraction. Figures called the
 trial come from the plan's cells, connections and placement applied to a copy
 of that layout, then routed incrementally and extracted, with its views
@@ -268,7 +269,9 @@ of hold uncertainty.
        the trial's global route found one antenna violation on the new nets
        (mended by a jumper, none after routing).
      - ECO stage report of the changed nets, frozen check of sign-off
-     - open
+     - fixed: goal of at most 100; 87 nets changed, 15 of them reworked
+       by the router and listed by the stage (runs record Release 1.1
+       change)
    * - DR-26
      - Minor. "Hold slack can only grow" does not hold for the other loads of
        the 33 existing nets routed again, which gain no cell. In the trial
@@ -289,7 +292,8 @@ of hold uncertainty.
        change.
      - ECO stage report, timing in the ECO's sign-off at both corners and
        modes
-     - open
+     - fixed: every end point compared, none ended below the margins,
+       worst hold loss 16 ps at the fast corner
    * - DR-27
      - Minor. The goals of 39 cells added and none removed count fill cells
        unless fill is left out of them. The plan excepts fill from the
@@ -299,7 +303,8 @@ of hold uncertainty.
      - The except list names the fill cells (``FILLER_*``) with a reason, and
        the goals count cells other than fill.
      - frozen check of sign-off
-     - open
+     - no exception needed: sign-off's frozen check does not compare
+       fill cells, and refused a fill exception as matching no change
    * - DR-28
      - Minor. The plan expects the timing models to change only in the last
        digits and the output arcs to stay as in release 1.0. The new wires
@@ -317,7 +322,9 @@ of hold uncertainty.
        of a port arc. Only the abstract is held equal.
      - views' manifest against release 1.0's, chip test of the views, port
        budgets in the ECO's sign-off
-     - open
+     - fixed in part: three times the spacing on the trunk and branches;
+       ``cout_tdata[25]`` +26 ps at the slow corner against +259 ps
+       without; the plan names every new view
    * - DR-29
      - Note. An invalid slot under a pulse. ``output_data`` and
        ``output_valid`` of the reduction load at the same edges through the
@@ -332,7 +339,7 @@ of hold uncertainty.
      - None needed. The gate acts only where ``result_valid`` is low.
      - bench run with pulses over invalid slots against the patched model,
        equivalence of the ECO's netlist with the patched RTL
-     - open
+     - passes (``numerics``, ``eco-equiv``)
    * - DR-30
      - Note. The first slot after reset and the first 542. The output
        registers and ``output_valid`` are reset, and ``output_valid[0]``
@@ -342,7 +349,7 @@ of hold uncertainty.
        slot near a reset carried a cancellation in release 1.0 either.
      - None needed.
      - ``reset`` bench run, four-state simulation on the ECO's netlist
-     - open
+     - passes (``reset``, ``eco-reset-x``)
    * - DR-31
      - Note. Scan shift and capture. The data registers are
        ``sg13g2_sdfrbpq_1``, and each D net also feeds the SCD of another
@@ -353,7 +360,7 @@ of hold uncertainty.
        its gate.
      - None needed.
      - scan shift simulation through every chain on the ECO's netlist
-     - open
+     - passes (``eco-scan-shift``)
    * - DR-32
      - Note. Sites and fanout. The registers lie at x = 1,494.24 to
        2,451.84 um and y = 638.82 to 767.34 um, and the valid source at
@@ -369,7 +376,7 @@ of hold uncertainty.
      - None needed.
      - ECO stage report (placement, no start cell moved), electrical check
        of the ECO's sign-off
-     - open
+     - passes (stage report, electrical check)
    * - DR-33
      - Note. Timing of the new paths. The plan's release 1.0 figures are
        confirmed: 7.540 ns setup (bit 15), 0.119 ns hold (bit 6, bit 26 the
@@ -382,7 +389,7 @@ of hold uncertainty.
        capacitance or fanout limit is broken.
      - None needed.
      - ECO stage report, timing in the ECO's sign-off
-     - open
+     - passes (stage report, sign-off slack)
    * - DR-34
      - Note. Behaviour that the interface description fixes elsewhere. The
        plan changes ``cout_tdata`` only in slots with ``cout_tvalid`` low. The
@@ -392,4 +399,4 @@ of hold uncertainty.
        the gate lies before the register.
      - None needed.
      - ``workload`` figures (latency), ``reset`` bench run, overrun case
-     - open
+     - passes (bench runs)

@@ -265,8 +265,12 @@ GDS             nothing of the block on TopMetal2 or TopVia2, every TopVia2 cut
                 of the chip on the block's TopMetal1
 ==============  ===============================================================
 
+On the views of release 1.1 (``make eco-views`` and ``make eco-chip-views``)
+every item passed again with the same figures, but for slow setup +0.398 ns.
+Their abstract is release 1.0's, byte for byte.
+
 The GDS item's check that every supply strap of the block carries cuts came
-after the release commit. Run on the same views in the project's build (whose
+after the release 1.0 commit. Run on the same views in the project's build (whose
 manifest equals the release's), it found all 62 straps joined by the 4,536
 cuts.
 

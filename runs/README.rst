@@ -14,7 +14,9 @@ and route rows are the flow's own figures, on the built tree, with wires
 estimated from the placement and extracted after routing. The rows of the
 first whole sign-off, the layout checks, the whole sign-off and the release
 are routed layouts judged by sign-off, with extracted parasitics; the routed
-repair rows are the flow's own timing on extracted wires. From the route on, the overflow is that of global routing and the DRC count the
+repair rows are the flow's own timing on extracted wires. The ECO rows are
+release 1.1's change on release 1.0's routed layout, with the patched RTL of
+``eco/``, judged by sign-off's layout checks. From the route on, the overflow is that of global routing and the DRC count the
 router's.
 
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
@@ -44,6 +46,9 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `signoff`_                     3848013  8        whole sign-off      +0.320    0.00      0         0        110,520 cells, hold +0.049 ns, PASS
 `worst_paths`_                 3848013  8        routed layout       +0.203    0.00      0         0        layout of b27ba33, flow's extraction
 `release`_                     3848013  8        release             +0.320    0.00      0         0        commit 4db1eb3, two runs PASS, views
+`eco`_                         3848013  8        ECO layout checks   n/a       n/a       0         0        net and cell names equal, frozen stopped
+`eco`_                         3848013  8        ECO layout checks   +0.319    0.00      0         0        83 nets rerouted over the goal of 72
+`eco`_                         3848013  8        ECO layout checks   +0.319    0.00      0         0        110,559 cells, 87 nets rerouted, PASS
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
@@ -69,3 +74,4 @@ whole sign-off holds the latest run, with the earlier one beside it.
 .. _hold_repair: hold_repair.rst
 .. _worst_paths: worst_paths.rst
 .. _release: release.rst
+.. _eco: eco.rst
