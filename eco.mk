@@ -33,7 +33,7 @@ $(ECO_DIR)/cases/written: $(ECO_SOURCE)/applied
 eco-cases: $(ECO_DIR)/cases/written
 
 .PHONY: eco-synth eco-layout eco-gds eco-views eco-chip-views eco-picture eco-equiv eco-scan-shift eco-reset-x \
-	eco-layout-checks eco-checks eco-function eco-layout-signoff eco-ci-signoff eco-reset-x-fails
+	eco-layout-checks eco-checks eco-function eco-layout-signoff eco-ci-signoff eco-ci eco-reset-x-fails
 
 # the patched RTL synthesized as release 1.0 was; sign-off's equivalence compares the ECO's layout with it
 $(ECO_DIR)/stamps/synth: FORCE $(ECO_SOURCE)/applied | $(ECO_DIR)/stamps
@@ -109,10 +109,14 @@ runs/eco_output_registers.png: $(ECO_DIR)/output_registers.png
 	cp $< $@
 eco-picture: runs/eco_output_registers.png
 
-# in CI: the frozen figures and goals, antenna violations, unconstrained end points and slack on the ECO; the stage
-# itself stops on a router or antenna violation
-eco-ci-signoff: $(ECO_DIR)/final.def $(ECO_DIR)/synth.v
-	signoff run signoff/cfr_eco.toml --only frozen,antenna,parasitics,slack,constrained,exceptions,sdc,goals -j 6 --out build/signoff_eco_ci
+# in CI: the frozen figures against the goals, antenna violations, unconstrained end points and slack on the ECO;
+# the stage itself stops on a router or antenna violation, and bench and placement give the locked goals' figures
+eco-ci-signoff: $(ECO_DIR)/final.def $(ECO_DIR)/synth.v $(ECO_DIR)/cases/written
+	signoff run signoff/cfr_eco.toml --only bench,placement,frozen,antenna,parasitics,slack,constrained,exceptions,sdc,goals -j 6 --out build/signoff_eco_ci
+
+# CI's sign-off runs and equivalence on the change, side by side to keep CI short
+eco-ci: $(ECO_DIR)/final.def $(ECO_DIR)/synth.v $(ECO_DIR)/cases/written
+	$(MAKE) --no-print-directory -j 3 -O eco-function eco-ci-signoff eco-equiv
 
 # the ECO's four-state reset bench on release 1.0's layout netlist must find data in an invalid slot
 eco-reset-x-fails: $(ECO_SOURCE)/applied $(LAYOUT_NETLIST)
