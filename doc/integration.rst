@@ -292,8 +292,12 @@ view or fact                                run
 layout, DRC (862 rules), LVS, timing,       whole sign-off of commit 10a7b2e (runs record of
 IR drop at the feed points, power           the whole sign-off); ``make signoff`` and
                                             ``signoff run --release`` of release 1.0,
-                                            commit 4db1eb3 (runs record of release 1.0)
-the views' sizes and SHA-256 sums           ``make views`` of release 1.0 (release notes)
+                                            commit 4db1eb3 (runs record of release 1.0);
+                                            for release 1.1, ``signoff run --release``
+                                            of commit de3d088, without the extra DRC
+                                            rules (runs record of release 1.1)
+the views' sizes and SHA-256 sums           ``make views`` of release 1.0 and ``make
+                                            eco-views`` of release 1.1 (release notes)
 ``cfr.gds`` layers, nothing on TopMetal2    ``make gds-layers`` and ``make chip-views``
 ``cfr.lef``, ``cfr_slow.lib``,              ``make views`` (sizes, pins, arcs) and
 ``cfr_fast.lib``, supply crossings          ``make chip-views`` (placed in a test chip)

@@ -1,5 +1,76 @@
-Almada-CFR release 1.0
-======================
+Almada-CFR release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing at the ports. A slot with ``cout_tvalid`` low now
+leaves with ``cout_tdata`` zero (I and Q both 0), also where a cancellation
+pulse covers it, because the predistorter's adaptation capture reads
+``cout_tdata`` at every edge. In release 1.0 such a slot carried the zero
+sample less the cancellation. Slots with ``cout_tvalid`` high, the latency of
+542 cycles, ``cout_tvalid``, the flags and every other port are unchanged. The
+interface description states the new behaviour.
+
+The change was made on release 1.0's routed layout as an engineering change:
+32 AND gates and seven buffers in free sites beside the composite output
+registers, 87 nets routed again, no cell of release 1.0 moved or removed. Pins,
+outline, supply straps and the clock tree are release 1.0's. The runs record of
+the release 1.1 change gives the cells, nets and slacks, and the runs record of
+release 1.1 the sign-off runs.
+
+Release 1.1 is not yet signed off. From a clean checkout of commit de3d088,
+``signoff run signoff/cfr_eco.toml --release`` ended in ``SIGNOFF PASS`` (30
+checks passed), but release 1.1's whole sign-off in ``make signoff``, which
+adds the kit's extra DRC rules, was killed for lack of memory and must run
+again before the release is handed over (runs record of release 1.1).
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-views`` writes them to ``build/eco/views/``:
+
+================  ===========  ================================================================
+file              bytes        SHA-256
+================  ===========  ================================================================
+``cfr.lef``            86,429  a4c12c598be4543a6332ad13c57bacf62321a1f764f43cc8838259342a808e76
+``cfr_slow.lib``      466,860  88605a865f6daa99e5cdbfacff4300dc552b41b4b7fc5888741a8ab076de87c9
+``cfr_fast.lib``      468,401  df0eba312ac6545d8028dc51e804c4f07c8e6616e48ad8974bb2fa3f86f5c7b6
+``cfr.v``          14,457,554  98b9e0ba071b1bd9bbc2e1ff73914858c813949e31e2adea9efeeedac29271bb
+``cfr.spef``      157,272,513  e075c72df53b757e1104c0f4542fe5af64c41ae268020819f6913859c5c66b64
+``cfr.sdc``            65,246  19e5f9a1f49f39babcaf8079fe2dfeda5749c01584d665e03b61d2c2f7b44cad
+``cfr.gds``       118,180,446  b906a356cd07af591938de93324a702aa9cd8c481ba3c0d256355f0fda1bbb75
+================  ===========  ================================================================
+
+The project's build and a clean checkout of commit de3d088 gave these same
+sums, and the same clean checkout gave release 1.0's seven sums again for
+``make views``.
+
+The abstract (``cfr.lef``) is release 1.0's, byte for byte, so the chip's
+floorplan, pin access and supply connection stay as they are. Every other view
+is new:
+
+- ``cfr_slow.lib`` and ``cfr_fast.lib``: the input arcs are within a
+  picosecond of release 1.0's. The clock-to-output of ``cout_tdata[25]`` grew
+  by 26 ps at the slow corner and 11 ps at the fast one, from the new wires
+  beside its output net, and 17 more outputs moved by 1 to 10 ps at the slow
+  corner.
+- ``cfr.v`` holds the new cells, ``cfr.spef`` their wires and the neighbours'
+  new coupling, and ``cfr.gds`` the new cells and wires.
+- ``cfr.sdc`` refers its port delays to another register of the same rebuild
+  stage (``u_rebuild.g_lane[2].u_lane.g_step[8].y[21]`` for ``y[20]``), whose
+  clock arrival is now the one nearest the mean. The budgets are unchanged.
+
+The chip must read the new timing models, netlist, parasitics and GDS, and run
+its timing again, port to port with the block. It need not change its
+floorplan, pin placement, supply straps or routing to the block's pins. The
+test of release 1.1's views in the project's test chip passed: floorplan,
+1,512 of 1,512 supply crossings, 142 nets routed with 0 router and 0 antenna
+violations, slow setup +0.398 ns and hold +0.481 ns, fast setup +2.297 ns and
+hold +0.140 ns, and the GDS check on all 62 supply straps.
+
+Release 1.0
+-----------
 
 Release 1.0 of the Almada-CFR hard macro is the routed layout built at commit
 4db1eb3 (RTL of commit 3848013, ``NUM_GEN`` = 8, eight pulse generators, ten
@@ -11,7 +82,7 @@ record of release 1.0. The integration notes describe the block's outline,
 pins, budgets, supplies, clock, reset, scan and metal fill.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` at commit 4db1eb3 writes the views to ``build/views/`` from the
 routed layout; ``make signoff`` and ``make test`` build them too. The chip team
@@ -47,7 +118,7 @@ supply straps in its GDS carries TopVia2 cuts of the chip, passed on the same
 views (commit 044b95c).
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 From the ``make signoff`` run of release 1.0, at 5% derates, 0.27 ns setup and
 0.05 ns hold uncertainty, with extracted parasitics:
@@ -72,7 +143,7 @@ DRC, LVS                          0 markers (862 rules), LVS clean
 ================================  ==================================================
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing is on the pending list, and no check failed. These remain open or were
 not checked, each with its cause:
