@@ -293,9 +293,9 @@ layout, DRC (862 rules), LVS, timing,       whole sign-off of commit 10a7b2e (ru
 IR drop at the feed points, power           the whole sign-off); ``make signoff`` and
                                             ``signoff run --release`` of release 1.0,
                                             commit 4db1eb3 (runs record of release 1.0);
-                                            for release 1.1, ``signoff run --release``
-                                            of commit de3d088, without the extra DRC
-                                            rules (runs record of release 1.1)
+                                            for release 1.1, ``make signoff`` and
+                                            ``signoff run --release`` of commit c6a721f
+                                            (runs record of release 1.1)
 the views' sizes and SHA-256 sums           ``make views`` of release 1.0 and ``make
                                             eco-views`` of release 1.1 (release notes)
 ``cfr.gds`` layers, nothing on TopMetal2    ``make gds-layers`` and ``make chip-views``

@@ -19,11 +19,12 @@ outline, supply straps and the clock tree are release 1.0's. The runs record of
 the release 1.1 change gives the cells, nets and slacks, and the runs record of
 release 1.1 the sign-off runs.
 
-Release 1.1 is not yet signed off. From a clean checkout of commit de3d088,
-``signoff run signoff/cfr_eco.toml --release`` ended in ``SIGNOFF PASS`` (30
-checks passed), but release 1.1's whole sign-off in ``make signoff``, which
-adds the kit's extra DRC rules, was killed for lack of memory and must run
-again before the release is handed over (runs record of release 1.1).
+Release 1.1 is signed off at commit c6a721f (tag ``release-1.1``), which
+builds the same files as commit de3d088. From a clean checkout of it, ``make
+signoff`` ended in ``SIGNOFF PASS`` on release 1.0's configuration (29 checks)
+and on release 1.1's (30 checks, the kit's extra DRC rules included), and
+``signoff run signoff/cfr_eco.toml --release`` on the same build then ended
+in ``SIGNOFF PASS`` (runs record of release 1.1).
 
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -42,9 +43,10 @@ file              bytes        SHA-256
 ``cfr.gds``       118,180,446  b906a356cd07af591938de93324a702aa9cd8c481ba3c0d256355f0fda1bbb75
 ================  ===========  ================================================================
 
-The project's build and a clean checkout of commit de3d088 gave these same
-sums, and the same clean checkout gave release 1.0's seven sums again for
-``make views``.
+The project's build and clean checkouts of commits de3d088 and c6a721f gave
+these same sums, and the same clean checkouts gave release 1.0's seven sums
+again for ``make views``. Each timing model is written in a session with its
+own corner alone.
 
 The abstract (``cfr.lef``) is release 1.0's, byte for byte, so the chip's
 floorplan, pin access and supply connection stay as they are. Every other view

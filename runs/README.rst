@@ -49,7 +49,7 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `eco`_                         3848013  8        ECO layout checks   n/a       n/a       0         0        net and cell names equal, frozen stopped
 `eco`_                         3848013  8        ECO layout checks   +0.319    0.00      0         0        83 nets rerouted over the goal of 72
 `eco`_                         3848013  8        ECO layout checks   +0.319    0.00      0         0        110,559 cells, 87 nets rerouted, PASS
-`release_1_1`_                 3848013  8        release (open)      +0.319    0.00      0         0        commit de3d088, ECO's whole run killed
+`release_1_1`_                 3848013  8        release             +0.319    0.00      0         0        commit c6a721f, three runs PASS
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
