@@ -6,7 +6,7 @@ NUM_GEN ?= 8
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/cfr.sdc
 FLOW_DIR := build/flow
-SIGNOFF_CONFIG := signoff/cfr.toml
+SIGNOFF_CONFIG := signoff/cfr125.toml
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
@@ -119,15 +119,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds
 gds: $(FLOW_DIR)/final.gds
 
 # sign-off's supply feed points, where the chip's straps cross the block's
-FEED_POINTS := signoff/cfr.feed.toml
+FEED_POINTS := signoff/cfr125.feed.toml
 feed-points: $(FLOW_DIR)/final.def
 	$(PYTHON) scripts/feed_points.py --def $< --settings flow/settings.tcl --out $(FEED_POINTS)
 
 # the committed feed points are those of the routed layout
 feed-points-current: $(FLOW_DIR)/final.def
 	@mkdir -p build/feed_points
-	$(PYTHON) scripts/feed_points.py --def $< --settings flow/settings.tcl --out build/feed_points/cfr.feed.toml
-	diff -q $(FEED_POINTS) build/feed_points/cfr.feed.toml
+	$(PYTHON) scripts/feed_points.py --def $< --settings flow/settings.tcl --out build/feed_points/cfr125.feed.toml
+	diff -q $(FEED_POINTS) build/feed_points/cfr125.feed.toml
 
 # picture of the placed layout
 PICTURE_INPUTS := $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl
@@ -188,5 +188,4 @@ include layout_checks.mk
 include views.mk
 include chip_views.mk
 include records.mk
-include eco.mk
-include eco_tests.mk
+include gating_tests.mk

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.928,
-      "target_ns": 8.928
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {

@@ -27,22 +27,18 @@ cases-current:
 
 # sign-off's function checks on the RTL and the bench
 function:
-	signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
 
 # sign-off's layout and timing checks on the routed design: illegal macros, unconnected supplies, unrouted
 # nets, router violations, unconstrained endpoints, constraints that match nothing and negative slack
 layout-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	signoff run signoff/cfr.toml --only placement,macros,grid,routing,antenna,parasitics,slack,constrained,exceptions,sdc,clocks,electrical -j 6 --out build/signoff_layout
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,parasitics,slack,constrained,exceptions,sdc,clocks,electrical -j 6 --out build/signoff_layout
 
-# Both layouts from a clean checkout to GDS, release 1.0's and the release 1.1 change made on it, the project's
-# own checks on each, and the whole sign-off of both configurations side by side
-# (SIGNOFF_FLAGS=--record adds the runs' rows to runs/signoff.csv).
+# The layout from a clean checkout to GDS, the project's own checks on it, and then the whole sign-off, one run at
+# a time (SIGNOFF_FLAGS=--record adds the run's rows to runs/signoff.csv).
 signoff: final
-	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final feed-points-current clock-insertion gds-layers views chip-views
-	$(MAKE) --no-print-directory eco-checks eco-reset-x-fails eco-bench-fails eco-gating-mutants eco-views eco-chip-views eco-picture
+	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final feed-points-current clock-insertion gds-layers \
+		gating-mutants views chip-views
 	@mkdir -p build/signoff
-	@signoff run signoff/cfr.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1 & release=$$!; \
-	signoff run signoff/cfr_eco.toml -j 6 $(SIGNOFF_FLAGS) > build/signoff/cfr_eco.log 2>&1 & change=$$!; \
-	wait $$release; release_status=$$?; wait $$change; change_status=$$?; \
-	cat build/signoff/cfr.log build/signoff/cfr_eco.log; \
-	[ $$release_status = 0 ] && [ $$change_status = 0 ]
+	@signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) > build/signoff/cfr125.log 2>&1; status=$$?; \
+	cat build/signoff/cfr125.log; exit $$status

@@ -13,7 +13,7 @@ if {$mode ni {func shift layout}} {
 }
 
 # clk
-set period [expr {$mode eq "shift" ? 40.0 : 8.928}]
+set period [expr {$mode eq "shift" ? 40.0 : 8.0}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.27 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -26,7 +26,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # test mode
 if {$mode eq "func"} {
-    # scan is idle in functional operation, so shift paths and the reset bypass are not timed at 112 MHz
+    # scan is idle in functional operation, so shift paths and the reset bypass are not timed at 125 MHz
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } elseif {$mode eq "shift"} {
     # the tester holds shift and test mode for the whole shift, so only the chains and the reset bypass are timed

@@ -507,7 +507,7 @@ class Block:
             if edge >= epoch["end"]:
                 break
             valid_out[edge] = valid[n]
-            data_out[edge] = join(out_i[n], out_q[n])
+            data_out[edge] = join(out_i[n], out_q[n]) if valid[n] else 0
 
     def _flags(self, count):
         timeline = []

@@ -520,6 +520,12 @@ def numerics():
     for base in strobes:
         for k, (i, q) in enumerate(corners):
             scenario.sample(base + 20 + 2 * k, i, q)
+
+    # invalid samples while the pulses play, between the corners, in the tails and across both ends
+    for base in strobes:
+        for begin, length in ((21, 1), (27, 1), (33, 1), (36, 4), (200, 16), (530, 40), (-500, 20)):
+            for edge in range(base + begin, base + begin + length):
+                scenario.lines[edge].cin_valid = 0
     scenario.finish(end)
 
     def check(result):

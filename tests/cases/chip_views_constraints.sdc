@@ -4,7 +4,7 @@
 set arrival $::env(CHIP_VIEWS_CLOCK_ARRIVAL)
 
 # clk
-create_clock -name clk -period 8.928 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.27 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_propagated_clock [get_clocks clk]

@@ -1,11 +1,10 @@
-include = ["signoff/cfr.limits.toml", "signoff/cfr.feed.toml"]
-design = "eco/design.json"
+include = ["signoff/cfr125.limits.toml", "signoff/cfr125.feed.toml"]
+design = "design.json"
 patience = 4
 
-# release 1.0's routed layout, and the ECO's build folder
+# the flow's build folder; a frozen copy of a run can be judged with -D layout=FOLDER
 [vars]
-start = "build/flow"
-layout = "build/eco"
+layout = "build/flow"
 
 [files]
 synth = "$layout/synth.v"
@@ -51,28 +50,3 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# the ECO against release 1.0's routed layout; fill cells give way to the new cells, and the check does not
-# compare fill cells, so they need no exception
-[frozen]
-start = "$start/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-# the plan's figures: 32 AND gates, a trunk and six branch buffers, 72 nets routed again by the stage and up to
-# 28 neighbours that the router reworks to clear its first pass
-[[goal]]
-figure = "cells_added"
-min = 39
-max = 39
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100
