@@ -189,3 +189,4 @@ include views.mk
 include chip_views.mk
 include records.mk
 include gating_tests.mk
+include compare.mk
