@@ -36,6 +36,7 @@ set tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_T
 clock_tree_synthesis -sink_clustering_size $clock_fanout {*}$tree_options
 report_cts -out_file $reports/cts.rpt
 
+# SRAM clock pins on branches of their own from the trunk
 source flow/sram_clock.tcl
 
 # port budgets against the built tree

@@ -81,10 +81,12 @@ set clock_gate_master sg13g2_slgcp_1
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 400.0
 set clock_fanout 8
-set sram_clock_lead {0.2 0.3}
-set sram_lead_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set sram_lead_group 4
-set sram_lead_span 60.0
+# The SRAM clock pins lead their read registers by this window at the slow corner, because the macros' read
+# takes about 7.8 ns with derates. It leaves 0.2 to 0.35 ns of read setup slack.
+set sram_clock_lead {0.8 0.95}
+set sram_branch_spacing 1000.0
+set sram_branch_drivers {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
+set sram_lead_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # hold repair: delay cells, the specification's uncertainty, and more at the SRAM inputs only
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

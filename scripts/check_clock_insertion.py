@@ -9,7 +9,6 @@ import sys
 
 INSERTION_LIMIT_NS = 3.0
 SKEW_LIMIT_NS = 0.6
-SRAM_LEAD_NS = (0.2, 0.3)
 EAST_EDGE_SHARE = 0.05
 KINDS = ("register", "read_register", "clock_gate", "sram")
 REGISTER_KINDS = ("register", "read_register")
@@ -37,15 +36,24 @@ class Report:
         print(f"INFO {name}: {detail}")
 
 
+# the slow Liberty files, and the SRAM clock lead window that the clock tree step builds to
 def read_settings(path):
-    script = f"source {{{path}}}\nputs [join $slow_libs \\n]\n"
+    script = f"source {{{path}}}\nputs $sram_clock_lead\nputs [join $slow_libs \\n]\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         raise CannotRun(f"settings {path}: {result.stderr.strip()}")
-    libraries = result.stdout.split()
+    lines = result.stdout.splitlines()
+    window = lines[0].split() if lines else []
+    try:
+        lead = tuple(float(word) for word in window)
+    except ValueError:
+        lead = ()
+    if len(lead) != 2 or not 0.0 <= lead[0] < lead[1]:
+        raise CannotRun(f"settings {path}: sram_clock_lead is {' '.join(window)!r}, not a window low high in ns")
+    libraries = " ".join(lines[1:]).split()
     if not libraries:
         raise CannotRun(f"settings {path} give no slow Liberty")
-    return libraries
+    return libraries, lead
 
 
 def liberty_clock_pins(paths):
@@ -217,12 +225,12 @@ def check_skew(report, timed):
     plain = [row for row in registers if row["kind"] == "register"]
     if plain:
         report.info("skew without the read registers",
-                    f"{spread(plain)[2]:.3f} ns over {len(plain)} register clock pins, since the SRAM read "
-                    "registers are clocked late on purpose")
+                    f"{spread(plain)[2]:.3f} ns over {len(plain)} register clock pins, the SRAM read registers "
+                    "left out")
     return skew
 
 
-def check_sram_leads(report, timed):
+def check_sram_leads(report, timed, window):
     macros = sorted({row["macro"] for row in timed if row["kind"] == "sram"})
     leads, outside, unmeasured = [], [], []
     for macro in macros:
@@ -235,19 +243,19 @@ def check_sram_leads(report, timed):
         mean = sum(registers) / len(registers)
         lead = mean - latest_pin
         least = min(registers) - latest_pin
-        within = SRAM_LEAD_NS[0] <= lead <= SRAM_LEAD_NS[1]
+        within = window[0] <= lead <= window[1]
         leads.append(lead)
         if not within:
             outside.append(macro)
         report.info("SRAM clock", f"{macro}: {len(pins)} clock pins at {min(pins):.3f} to {latest_pin:.3f} ns, "
                                   f"{len(registers)} read registers at {min(registers):.3f} to {max(registers):.3f} ns "
                                   f"(mean {mean:.3f}), lead {lead:.3f} ns on the mean and {least:.3f} ns on the "
-                                  f"earliest, {'within' if within else 'outside'} the planned "
-                                  f"{SRAM_LEAD_NS[0]} to {SRAM_LEAD_NS[1]} ns")
+                                  f"earliest, {'within' if within else 'outside'} the flow's "
+                                  f"{window[0]} to {window[1]} ns")
     report.check("SRAM leads measured", not unmeasured and macros,
                  f"no read register found for {', '.join(unmeasured)}" if unmeasured else
                  f"{len(macros)} SRAMs, lead {min(leads):.3f} to {max(leads):.3f} ns, "
-                 f"{len(macros) - len(outside)} within the planned {SRAM_LEAD_NS[0]} to {SRAM_LEAD_NS[1]} ns"
+                 f"{len(macros) - len(outside)} within the flow's {window[0]} to {window[1]} ns"
                  + (f", outside: {', '.join(outside)}" if outside else "")
                  + "; the lead is reported, and the read paths' setup slack is judged by sign-off")
     return leads
@@ -273,13 +281,15 @@ def main():
         description="Clock insertion and skew on the routed layout. Exit status 1 on a miss, 2 if it cannot run.")
     parser.add_argument("--table", required=True, help="clock arrival at every clock pin, from clock_insertion.tcl")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF, for the netlist's clock pins")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True,
+                        help="the flow's settings, for the slow Liberty and the SRAM clock lead window")
     args = parser.parse_args()
     try:
         for path in (args.table, args.def_file, args.settings):
             if not os.path.isfile(path):
                 raise CannotRun(f"{path} is missing")
-        clock_pins = liberty_clock_pins(read_settings(args.settings))
+        libraries, window = read_settings(args.settings)
+        clock_pins = liberty_clock_pins(libraries)
         components = def_components(args.def_file)
         core, annotation, rows = read_table(args.table)
         print(f"clock arrival: late rising edge of clk at the slow corner, mode func, with the SDC's derates and "
@@ -294,7 +304,7 @@ def main():
             raise CannotRun("no sink has an arrival")
         earliest, latest = check_insertion(report, timed)
         skew = check_skew(report, timed)
-        leads = check_sram_leads(report, timed)
+        leads = check_sram_leads(report, timed, window)
         east = check_east_edge(report, timed, core)
     except (CannotRun, OSError, ValueError, IndexError) as error:
         print(f"FAIL check_clock_insertion could not run: {error}")
