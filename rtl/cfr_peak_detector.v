@@ -122,46 +122,44 @@ module cfr_peak_detector (
     end
 
     // square root, one result bit a step
-    // later stages take fewer steps because their steps are wider
+    // the first stage's steps start from zero and stay narrow, so it takes seven, and the later ones three or two
     reg  [17:0] root_remainder [0:3];
     reg  [15:0] root_value [0:3];
-    reg  [21:0] power_low_first;
-    reg  [13:0] power_low_second;
-    reg  [7:0]  power_low_third;
+    reg  [17:0] power_low_first;
+    reg  [11:0] power_low_second;
+    reg  [5:0]  power_low_third;
     reg  [1:0]  power_low_fourth;
     reg  [33:0] step [0:15];
     integer     index;
 
     always @(*) begin
         step[0] = root_step(18'd0, 16'd0, power[31:30]);
-        for (index = 1; index < 5; index = index + 1) begin
+        for (index = 1; index < 7; index = index + 1) begin
             step[index] = root_step(step[index-1][33:16], step[index-1][15:0], power[31-2*index -: 2]);
         end
-        step[5] = root_step(root_remainder[0], root_value[0], power_low_first[21:20]);
-        for (index = 6; index < 9; index = index + 1) begin
+        step[7] = root_step(root_remainder[0], root_value[0], power_low_first[17:16]);
+        for (index = 8; index < 10; index = index + 1) begin
             step[index] = root_step(step[index-1][33:16], step[index-1][15:0], power_low_first[31-2*index -: 2]);
         end
-        step[9] = root_step(root_remainder[1], root_value[1], power_low_second[13:12]);
-        for (index = 10; index < 12; index = index + 1) begin
+        step[10] = root_step(root_remainder[1], root_value[1], power_low_second[11:10]);
+        for (index = 11; index < 13; index = index + 1) begin
             step[index] = root_step(step[index-1][33:16], step[index-1][15:0], power_low_second[31-2*index -: 2]);
         end
-        step[12] = root_step(root_remainder[2], root_value[2], power_low_third[7:6]);
-        for (index = 13; index < 15; index = index + 1) begin
-            step[index] = root_step(step[index-1][33:16], step[index-1][15:0], power_low_third[31-2*index -: 2]);
-        end
+        step[13] = root_step(root_remainder[2], root_value[2], power_low_third[5:4]);
+        step[14] = root_step(step[13][33:16], step[13][15:0], power_low_third[3:2]);
         step[15] = root_step(root_remainder[3], root_value[3], power_low_fourth);
     end
 
     always @(posedge clk) begin
-        root_remainder[0] <= step[4][33:16];
-        root_value[0] <= step[4][15:0];
-        power_low_first <= power[21:0];
-        root_remainder[1] <= step[8][33:16];
-        root_value[1] <= step[8][15:0];
-        power_low_second <= power_low_first[13:0];
-        root_remainder[2] <= step[11][33:16];
-        root_value[2] <= step[11][15:0];
-        power_low_third <= power_low_second[7:0];
+        root_remainder[0] <= step[6][33:16];
+        root_value[0] <= step[6][15:0];
+        power_low_first <= power[17:0];
+        root_remainder[1] <= step[9][33:16];
+        root_value[1] <= step[9][15:0];
+        power_low_second <= power_low_first[11:0];
+        root_remainder[2] <= step[12][33:16];
+        root_value[2] <= step[12][15:0];
+        power_low_third <= power_low_second[5:0];
         root_remainder[3] <= step[14][33:16];
         root_value[3] <= step[14][15:0];
         power_low_fourth <= power_low_third[1:0];
