@@ -5,15 +5,15 @@ module cfr_delay_line (
     input  wire [31:0] sample_data,
     input  wire        sample_taken,
     input  wire        sample_live,
-    output reg  [31:0] delayed_data,
+    output wire [31:0] delayed_data,
     output wire        delayed_valid,
     output reg         delayed_live
 );
 
     // cycles from the edge that writes a word to the edge that reads it
     localparam DELAY = 529;
-    // the valid bit runs beside the macro, from the write registers to the output register
-    localparam VALID_STAGES = DELAY + 4;
+    // the valid bit runs beside the macro, from the write registers to the read register
+    localparam VALID_STAGES = DELAY + 3;
 
     // write side, one word a sample
     reg        write_en;
@@ -39,7 +39,6 @@ module cfr_delay_line (
     reg [9:0] read_addr;
     reg [9:0] fill_count;
     reg       read_live;
-    reg       data_live;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -47,7 +46,6 @@ module cfr_delay_line (
             read_en <= 1'b0;
             read_addr <= 10'd0;
             read_live <= 1'b0;
-            data_live <= 1'b0;
             delayed_live <= 1'b0;
         end else begin
             if (write_en && !read_en) begin
@@ -58,12 +56,9 @@ module cfr_delay_line (
             end
             read_addr <= read_addr + {9'd0, read_en};
             read_live <= read_en;
-            data_live <= read_live;
-            delayed_live <= data_live;
+            delayed_live <= read_live;
         end
     end
-
-    wire [31:0] read_data;
 
     cfr_sram_2p u_sram (
         .clk        (clk),
@@ -73,14 +68,8 @@ module cfr_delay_line (
         .write_data (write_data),
         .read_en    (read_en),
         .read_addr  (read_addr),
-        .read_data  (read_data)
+        .read_data  (delayed_data)
     );
-
-    // output register, so the composite path gains a cycle while the read offset stays at DELAY
-    // the offset decides which word the macro holds while scan mode keeps its enables low, and that word reaches cout_tdata
-    always @(posedge clk) begin
-        delayed_data <= read_data;
-    end
 
     reg [VALID_STAGES-1:0] valid_shift;
 

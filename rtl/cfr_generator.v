@@ -28,16 +28,6 @@ module cfr_generator (
     reg               data_valid;
     reg               data_conjugate;
     reg        [31:0] data_coefficient;
-    reg               partial_valid;
-    reg               partial_conjugate;
-    reg signed [23:0] partial_ii_low;
-    reg signed [23:0] partial_ii_high;
-    reg signed [23:0] partial_qq_low;
-    reg signed [23:0] partial_qq_high;
-    reg signed [23:0] partial_iq_low;
-    reg signed [23:0] partial_iq_high;
-    reg signed [23:0] partial_qi_low;
-    reg signed [23:0] partial_qi_high;
     reg               product_valid;
     reg               product_conjugate;
     reg signed [31:0] product_ii;
@@ -54,7 +44,7 @@ module cfr_generator (
     assign read_addr = {half, address};
 
     // open while a tap is issued or still in the pipeline
-    assign gate_enable = start | read_en | read_valid | data_valid | partial_valid | product_valid | out_valid;
+    assign gate_enable = start | read_en | read_valid | data_valid | product_valid | out_valid;
 
     cfr_clock_gate u_clock_gate (
         .clk       (clk),
@@ -116,78 +106,32 @@ module cfr_generator (
         data_coefficient <= read_coefficient;
     end
 
-    // partial products of the tap and each byte of the coefficient
-    // the multiply is split over two stages because a whole one, behind the wire from the pulse buffer's
-    // read register, does not fit the clock period
+    // products of the tap and the coefficient
     wire signed [15:0] tap_i;
     wire signed [15:0] tap_q;
-    wire signed [8:0]  coefficient_i_low;
-    wire signed [7:0]  coefficient_i_high;
-    wire signed [8:0]  coefficient_q_low;
-    wire signed [7:0]  coefficient_q_high;
+    wire signed [15:0] coefficient_i;
+    wire signed [15:0] coefficient_q;
 
     assign tap_i = read_data[15:0];
     assign tap_q = read_data[31:16];
-    assign coefficient_i_low = {1'b0, data_coefficient[7:0]};
-    assign coefficient_i_high = data_coefficient[15:8];
-    assign coefficient_q_low = {1'b0, data_coefficient[23:16]};
-    assign coefficient_q_high = data_coefficient[31:24];
-
-    always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            partial_valid <= 1'b0;
-            partial_conjugate <= 1'b0;
-        end else begin
-            partial_valid <= data_valid;
-            partial_conjugate <= data_conjugate;
-        end
-    end
-
-    always @(posedge gated_clk) begin
-        partial_ii_low <= tap_i * coefficient_i_low;
-        partial_ii_high <= tap_i * coefficient_i_high;
-        partial_qq_low <= tap_q * coefficient_q_low;
-        partial_qq_high <= tap_q * coefficient_q_high;
-        partial_iq_low <= tap_i * coefficient_q_low;
-        partial_iq_high <= tap_i * coefficient_q_high;
-        partial_qi_low <= tap_q * coefficient_i_low;
-        partial_qi_high <= tap_q * coefficient_i_high;
-    end
-
-    // products, the high byte's partial product weighted by 2^8
-    wire signed [31:0] low_ii;
-    wire signed [31:0] low_qq;
-    wire signed [31:0] low_iq;
-    wire signed [31:0] low_qi;
-    wire signed [31:0] high_ii;
-    wire signed [31:0] high_qq;
-    wire signed [31:0] high_iq;
-    wire signed [31:0] high_qi;
-
-    assign low_ii = {{8{partial_ii_low[23]}}, partial_ii_low};
-    assign low_qq = {{8{partial_qq_low[23]}}, partial_qq_low};
-    assign low_iq = {{8{partial_iq_low[23]}}, partial_iq_low};
-    assign low_qi = {{8{partial_qi_low[23]}}, partial_qi_low};
-    assign high_ii = {partial_ii_high, 8'd0};
-    assign high_qq = {partial_qq_high, 8'd0};
-    assign high_iq = {partial_iq_high, 8'd0};
-    assign high_qi = {partial_qi_high, 8'd0};
+    assign coefficient_i = data_coefficient[15:0];
+    assign coefficient_q = data_coefficient[31:16];
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
             product_conjugate <= 1'b0;
         end else begin
-            product_valid <= partial_valid;
-            product_conjugate <= partial_conjugate;
+            product_valid <= data_valid;
+            product_conjugate <= data_conjugate;
         end
     end
 
     always @(posedge gated_clk) begin
-        product_ii <= high_ii + low_ii;
-        product_qq <= high_qq + low_qq;
-        product_iq <= high_iq + low_iq;
-        product_qi <= high_qi + low_qi;
+        product_ii <= tap_i * coefficient_i;
+        product_qq <= tap_q * coefficient_q;
+        product_iq <= tap_i * coefficient_q;
+        product_qi <= tap_q * coefficient_i;
     end
 
     // complex sum and rounding

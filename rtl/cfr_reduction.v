@@ -13,7 +13,7 @@ module cfr_reduction #(
 );
 
     // registers between the saturation and the east edge make up the fixed latency
-    localparam OUTPUT_STAGES = 2;
+    localparam OUTPUT_STAGES = 3;
     localparam LOWER_COUNT = NUM_GEN / 2;
 
     function [15:0] saturate_16;
