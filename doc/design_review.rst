@@ -400,3 +400,110 @@ of hold uncertainty.
      - None needed.
      - ``workload`` figures (latency), ``reset`` bench run, overrun case
      - passes (bench runs)
+
+125 MHz grade review
+--------------------
+
+The plan of the 125 MHz grade (specification, 125 MHz grade) was reviewed from
+the requirements, the specification, the interface description, the runs
+record Measurement at 8.0 ns and the kit's Liberty and LEF views alone. The
+plan then under review added a root stage to the detector and a
+partial-product stage to each generator, and took both out of the transport
+toward the east edge. The status column gives the outcome in the plan as it
+now stands and in the runs that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 14 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - DR-35
+     - The generator split adds 1,552 scan flops (0.099 mm2) to 1.624 mm2
+       of cells in the fixed 2.888 mm2 of free rows: 59.8% against the
+       specification's 56%, and a band set from the grade's own floorplan
+       would never report it.
+     - serious
+     - Keep the band at 56% with one point either side. Place each
+       generator at its buffer first and split the multiply only if its
+       paths still fail.
+     - floorplan check; setup of pulse buffer k to generator k with the
+       regions alone
+     - adopted: the split was built, measured at global route (+0.236 ns
+       against +0.232 ns without it, 60.42% against 56.0%) and dropped; the
+       band stays at 56%
+   * - DR-36
+     - With a detector stage the allocation moves to ``t + 17`` and
+       ``stat_gen_busy[k]`` would first be sampled high at ``t + 19``, not
+       ``t + 18``.
+     - moderate
+     - Load the status register from the allocation logic one edge
+       earlier.
+     - ``compare-release``, which compares ``stat_gen_busy`` at every edge
+     - no longer applies: the detector's root steps are shared out anew over
+       its stages and no stage is added, so the allocation stays at
+       ``t + 16``
+   * - DR-37
+     - An SRAM input path loses the whole move of the SRAM clock against its
+       launching register (0.89 to 1.13 ns), not the lead's growth of
+       0.70 ns, which leaves 0.08 to 0.31 ns on the rebuild's write bus by
+       the measurement's figures.
+     - moderate
+     - Launch every SRAM input from registers at the SRAM's pins, with a
+       write bus stage per buffer from the rebuild's padding, and report the
+       SRAM input slack.
+     - setup into each SRAM after the tree and routed
+     - plan corrected to the whole move; no stage added, since the routed
+       trial of the new clock kept at least +2.07 ns on the write bus and
+       +3.0 ns on the generators' addresses and enables
+   * - DR-38
+     - The lead is itself 0.80 to 0.95 ns of skew between an SRAM and its
+       read registers, so a skew limit read over every clock pin fails, and
+       the plan does not say that the SRAM pins are left out.
+     - moderate
+     - State that the skew limit covers the registers' clock pins and that
+       the SRAM clock pins are held to the lead window, and report both
+       apart.
+     - clock insertion check
+     - adopted in the specification (125 MHz grade, Floorplan and clock);
+       the check already reports the registers' skew and the leads apart
+   * - DR-39
+     - ``pkt_tready`` leaves 1.88 - 0.5 = 1.38 ns, not more than 1.4 ns.
+     - minor
+     - Quote 1.38 ns.
+     - sign-off's slack at the ports
+     - adopted
+   * - DR-40
+     - The register count of the split plan was off by 33 in the transport.
+     - minor
+     - Correct the count.
+     - register count of the first synthesis
+     - no longer applies: no register is added or removed
+   * - DR-41
+     - The timing models are written with ``scan_mode`` at 0, so the chip
+       cannot time ``rst_n`` to every flop through the bypass in scan
+       shift.
+     - minor
+     - Deliver shift-mode models as well, and time both modes in the chip
+       test of the views.
+     - chip test of the views in shift mode
+     - not adopted: the hand-off keeps one model per corner, as the
+       requirements list it. The block's own shift mode times the bypass
+       from the pin at 25 MHz with 10 ns of input budget, and the
+       integration notes give that budget for ``rst_n`` in scan shift
+
+The cases that the review worked through and found sound: peak to first tap
+in 31 cycles and composite latency 542, recounted stage by stage; the
+1,589-cycle rebuild and the 1,100-cycle rule after a swap (the last read of
+the old half at ``t_w + 1,040``, 60 edges of margin); the split's word
+lengths (partial products within 24 bits, products within 32, no saturation
+of ``g``); the reduction's 24-bit sum; the SRAM read equation (lead - 0.59 ns
+by the plan, lead - 0.68 ns from the Liberty's 7.55 ns, and lead - 0.75 ns
+measured, all positive over the window); fast-corner hold at the read
+registers (above +1.9 ns) and at the SRAM inputs; the port budget arithmetic;
+clock insertion under 3.0 ns; hold on the scan links; scan shift on eight
+chains at 25 MHz; and the reset inside the block in both modes.

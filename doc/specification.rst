@@ -7,7 +7,9 @@ per cycle, finds peaks above a threshold and subtracts a scaled cancellation
 pulse centred on each peak. The pulse is the windowed principal Laurent pulse
 of GMSK, modulated to every active carrier and weighted, so the cancellation
 noise falls inside the carriers' own bands. The block is a hard macro on IHP
-SG13G2 with one clock, ``clk``, at 112 MHz (8.928 ns).
+SG13G2 with one clock, ``clk``, at 125 MHz (8.0 ns). Releases 1.0 and 1.1
+ran at 112 MHz (8.928 ns). The 125 MHz grade keeps release 1.1's behaviour at
+every port in every cycle, and its outline and pins (see 125 MHz grade).
 
 The ports, packet formats and status bits are given in the interface
 description. This document gives the arithmetic, the timing of every event
@@ -311,7 +313,7 @@ presented on ``cout_tdata`` with ``cout_tvalid`` in the cycle that ends at
 rising edge ``t + 542``. ``cout_tvalid`` then equals the ``cin_tvalid`` of
 edge ``t``, so a zero sample keeps its slot with ``cout_tvalid`` low. From
 release 1.1 the composite output registers load zero in such a slot, whatever
-cancellation covers it (see Release 1.1 change).
+cancellation covers it.
 
 With ``L`` the cycles from a peak's edge to the cycle in which tap 0 meets the
 delayed sample ``n - 511`` at the subtraction, and ``P`` the stages after the
@@ -477,20 +479,19 @@ with a trunk on Metal4 and Metal5 from the pin to a tap at the centre of the
 logic band. Clock gates (``cfr_clock_gate`` on ``sg13g2_slgcp_1``) stop each
 idle generator and the rebuild engine. Their test enable is ``scan_en``. A
 generator's gate is open while it is busy or any of its stages holds a valid
-tap. The SRAM clock pins stay on the ungated tree, and their enables save the
-power.
+tap. The SRAM clock pins are driven from the trunk by branches of their own,
+so that each SRAM is clocked ahead of its read registers (see 125 MHz grade),
+and their enables save the power.
 
 Full scan uses eight chains of about equal length, stitched by location after
-placement. Each SRAM's read registers follow one another in their chain,
-because their clock comes late on purpose and a link into one of them from an
-ordinary flop needs hold delay. In ``scan_mode`` the reset synchronizer is bypassed, so the tester
+placement. Each SRAM's read registers follow one another in their chain. In ``scan_mode`` the reset synchronizer is bypassed, so the tester
 drives the reset directly and a shift never resets a flop, and every SRAM
 enable is held low.
 
 ==========  ==========  ==============  =====================================
 mode        clock       ``scan_mode``   ``scan_en``
 ==========  ==========  ==============  =====================================
-``func``    8.928 ns    0               0
+``func``    8.0 ns      0               0
 ``shift``   40 ns       1               1
 ==========  ==========  ==============  =====================================
 
@@ -641,98 +642,169 @@ utilization of 56.05%. The project's floorplan check measures utilization,
 die, pin sides, macro orientation, keep-outs and routing layers on every
 placed layout, with a tolerance of one point on utilization.
 
-Release 1.1 change
-------------------
+125 MHz grade
+-------------
 
-Release 1.1 sends ``cout_tdata`` as zero in every slot with ``cout_tvalid``
-low. It is made as an engineering change on release 1.0's routed layout, so
-release 1.0's RTL, model, bench and scripts stay as they are and ``make``
-still rebuilds that layout. The RTL, model and bench changes are patches in
-``eco/``, which make applies to copies under ``build/eco/source``.
+The 125 MHz grade is release 1.1 closed at 8.0 ns in the same outline. Every
+port behaves as in release 1.1 in every cycle, and the outline, pin names,
+positions and layers and the supply pins are release 1.1's, so the macro drops
+into the chip where release 1.1 sits. Only the timing views and the insides
+change. The targets of the requirements stand as they are: uncertainties of
+0.27 ns (setup) and 0.05 ns (hold), the port budgets in nanoseconds, since
+they are the neighbours' own delays, scan shift at 25 MHz on eight chains,
+clock insertion at most 3.0 ns with at most 0.6 ns of skew, 3% of IR drop per
+rail and ``NUM_GEN`` = 8.
 
-RTL. The composite output registers in ``cfr`` load
-``result_valid ? result_data : 0`` in place of ``result_data``. Nothing else
-changes, so the latency, ``cout_tvalid``, the flags and every other port
-keep their release 1.0 behaviour. After reset both the registers and
-``result_valid`` are zero, so the first slot after reset leaves with zero
-data as before.
+Failing groups
+~~~~~~~~~~~~~~
 
-Cells. The change needs one two-input AND gate for each of the 32 data
-registers and a buffer tree for the valid, since the kit's Liberty allows a
-fanout of eight.
+Release 1.1's RTL, synthesized for 8.0 ns and taken through release 1.1's
+floorplan, placement and clock tree, missed by 0.50 ns after the tree (runs
+record Measurement at 8.0 ns). The groups below 0.3 ns of slack, by the units
+that the worst path joins, and the fix for each:
 
-=====  ==================  ==============================================================
-count  cell                place and connection
-=====  ==================  ==============================================================
-32     ``sg13g2_and2_1``   ``cout_zero_gate_K``, beside data register ``K``; A from a
-                           branch buffer, B from the net at the register's D pin, X to D
-6      ``sg13g2_buf_2``    ``cout_valid_branch_G``, at the centre of group ``G`` of data
-                           registers; input from the trunk, output to the group's gates
-1      ``sg13g2_buf_4``    ``cout_valid_trunk``, beside the valid source
-                           ``u_reduction.output_valid[3]``; drives the six branch buffers
-=====  ==================  ==============================================================
+=====================================  =========  ==========================================  ========================================
+group                                  slack at   cause                                       fix
+                                       the tree
+=====================================  =========  ==========================================  ========================================
+pulse buffer k and delay line, SRAM    -0.50 ns   clock-to-output 7.84 ns with the derate,    SRAM clock pins early, lead 0.80 to
+read to read register                             a lead of only 0.25 ns                      0.95 ns (SRAM read paths below)
+pulse buffer k to generator k          -0.19 ns   1.5 mm from the read register to a          each generator in a region at its own
+                                                  generator placed far from its buffer,       buffer's pins
+                                                  then the whole multiply
+peak detector to peak detector         -0.05 ns   four wide restoring root steps in one       root steps shared out anew over the same
+                                                  cycle                                       stages, at most three wide steps a stage
+rebuild engine to rebuild engine       -0.01 ns   one CORDIC step, a 22-bit adder chain       none in the RTL, the layout's repair
+generator k to generator k             +0.04 ns   the 16 by 16 multiply in one cycle          none in the RTL, the layout's repair
+scaler to scaler                       +0.16 ns   division steps                              none in the RTL, the layout's repair
+=====================================  =========  ==========================================  ========================================
 
-The data registers lie 1,494 to 2,452 um from the west edge and 639 to 767
-um from the south edge, and the valid source lies at (1,609, 899) um. They
-are taken in order of x and cut into groups wherever two neighbours lie more
-than 100 um apart, and a group of more than eight is split evenly. That gives
-six groups of 4, 7, 6, 6, 6 and 3 registers. The valid source then drives
-three pins (``cout_tvalid``'s D, the scan input of the next flop in its chain
-and the trunk), the trunk six and each branch at most seven.
+No register stage is added, so the latency at every port stays as it is
+(composite 542 cycles, peak sample to first tap 31, rebuild 1,589) and the
+register boundaries are release 1.1's. A stage in the detector would move the
+pulse buffer's first read to edge ``t + 19``, and with ``scan_mode`` raised
+in mid-traffic the word that the buffer then holds differs from release 1.1's
+at ``cout_tdata``. The detector's 16 root steps are shared out anew over its
+five stages instead: seven in the first, whose steps start from zero and stay
+narrow, then three, three and two, and the last step with the rounding. No
+stage holds more than three wide steps, against four before.
 
-Placement. Fill cells are removed, every start cell is locked, each new
-cell is put on its register, on its group's centre or beside the valid
-source, and the legalizer moves only the new cells into the nearest free
-sites. Fill cells then go back into the sites that are left. A start cell
-that moves stops the stage.
+A split of the generator's multiply over two stages, with one transport
+register toward the east edge taken out to keep the latency, was built and
+dropped (DR-35). At global route, with the SRAM clock lead and the detector's
+new steps, it gave +0.236 ns against +0.232 ns without it, and cost 1,552
+registers and four points of utilization. Without the split the generator
+groups lay at +0.20 ns (pulse buffer k to generator k, over 1.2 mm) and
++0.24 ns at global route, and the regions at the buffers take the wire out of
+the first.
 
-Nets. Each of the 32 nets at a data register's D pin loses that pin and
-gains the gate's B input. The register's scan input stays on the net that it
-was on, so the chains are unchanged (for bit 0 the scan input and the D pin
-share one net). The valid source's net gains the trunk's input. With the 39
-new nets (32 gate outputs, the trunk's and six branches'), 72 nets lose their
-wires and are routed again by an incremental global route and a detailed
-route. The detailed router also reworks some neighbouring nets to clear the
-shorts of its first pass (13 in the plan's review trial, DR-25), so the stage
-lists every net whose wires changed and the goal allows 28 such nets. The
-trunk and branch nets are routed with three times the layers' spacing,
-because they run beside the long nets from the output registers' Q pins to
-the east edge, and coupling onto those nets moves the block's clock-to-output
-(DR-28).
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
 
-Timing. In release 1.0's own extraction the 32 D pins have setup slack of
-7.540 ns at the slow corner (bit 15) and hold slack of 0.119 ns at the fast
-corner (bit 6), and ``cout_tvalid``'s D pin 7.88 ns and 0.18 ns. The gate adds
-one cell to each data path and the valid branch adds two buffers and up to
-1.1 mm of wire to a path of about 2.6 ns, against a period of 8.928 ns. The
-data and valid paths gain delay, so their hold slack grows, but the other
-loads of the 33 existing nets routed again, and end points near the new
-wires, can lose slack (DR-26). No timing repair is planned. The stage
-reports the worst touched end point before and after at both corners, and
-compares the slack of every end point before and after in the layout mode,
-which times functional and shift paths together. It stops if an end point
-that lost slack ends below 0 ns of setup or 0.05 ns of hold.
-The output paths from the registers to ``cout_tdata`` keep their cells but
-not their neighbours, so their clock-to-output can change through coupling
-(DR-28).
+The die, core, rows, macro places and orientations, channels, pins and power
+grid are release 1.1's, so the abstract is expected to equal release 1.1's
+byte for byte. Two placement rules are added, each found by query. Each
+generator's cells are placed in a region beside the pins of its own pulse
+buffer, so that its read registers and its first stage lie together, and the
+composite output registers are placed at their east-edge pins like the SRAM
+read registers at theirs. The reduction stays at the band's centre, and its
+three transport registers share the 1.5 mm to the east edge.
 
-Scan. The data registers keep their scan inputs and chain order. In shift
-the gates are not on the path. In capture (``scan_en`` low) a data register
-takes its gate's output, as in functional mode.
+The clock trunk and the tree from the tap are release 1.1's. The SRAM clock
+pins stay off the tree while it is built and are then driven from earlier
+points of the clock distribution, so that each SRAM is clocked ahead of its
+read registers by a lead of 0.80 to 0.95 ns at the slow corner. The flow and
+the project's clock insertion check hold that window. The registers keep the
+tree's balance: every clock pin within 3.0 ns, the registers within the 0.6 ns
+skew limit, and the port registers within 0.5 ns of the mean arrival. The
+skew limit covers the registers' clock pins. The ten SRAM clock pins are held
+to the lead window instead, because the lead is itself a designed skew of
+0.80 to 0.95 ns between each SRAM and its read registers (DR-38). Sign-off's
+skew figure counts registers only, and the clock insertion check reports the
+registers' skew and the SRAMs' leads apart.
 
-Frozen figures. The ECO's sign-off configuration compares the final layout
-with release 1.0's routed DEF and keeps ports, pins, pin order, outline, the
-clock tree and placement (no start cell moved or removed). Fill cells give
-way to the new cells, and the check does not compare fill cells, so they need
-no exception (DR-27). The netlist, logic, base
-layers and metal are not kept, because the change adds cells and wires by
-design. Its goals follow the plan: 39 cells added, none removed or moved, and
-at most 100 nets routed again (the 72 of the stage and up to 28 that the
-router reworks).
+SRAM read paths at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Views. Pins and outline are frozen and the abstract closes every layer up to
-TopMetal1 over the whole block, so the abstract is expected to equal release
-1.0's byte for byte. The netlist, SPEF and GDS change, and so do both timing
-models, whose output arcs follow the coupling on the output nets, and the
-constraints, whose port delays refer to the register nearest the mean clock
-arrival, which the re-extracted clock nets can move (DR-28).
+At the slow corner the two-port SRAMs' clock-to-output is 7.41 to 7.55 ns,
+7.84 ns with the 5% derate, at the read data's load. The read register stands
+on the first row outside the halo, under 35 um from its pin, and the scan
+flop's setup at the SRAM's slow output edge is about 0.45 ns. With the clock
+pin at arrival ``a`` and the read registers at ``a + lead``::
+
+    slack = (a + lead + 8.0 - 0.27 - 0.45) - (a + 7.84 + 0.03)
+          = lead - 0.59 ns
+
+The measurement found the slack 0.75 ns below the lead, with the read
+registers clocked late through delay cells, whose slow edges lengthen the
+setup. With the read registers on ordinary leaves of the tree, the first
+trial of the new clock read the slack 0.61 ns below the lead, so a lead of
+0.80 ns gives about +0.19 ns and 0.95 ns about +0.34 ns.
+The 512x16 prototype store's clock-to-output is 6.25 ns and needs no lead. It
+is held to the same window, which costs it nothing.
+
+The address, enables and write data of every SRAM come from registers, and
+the rebuild's write bus reaches all eight pulse buffers from one set of
+broadcast registers at the band's centre. An input path loses the
+whole move of the SRAM clock against the registers that launch into it, about
+0.95 ns, since in release 1.1 the SRAM pins were clocked 0.1 ns after the
+registers and now come 0.85 ns before them (DR-37). In the first trial of the
+new clock, routed and extracted, the write bus kept at least +2.07 ns, the
+generators' addresses and enables +3.0 ns and the delay line's and the
+store's inputs more than +5.3 ns. At the fast corner the lead is about half
+as long, and it adds to the hold slack of the same paths.
+
+Port paths at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival ``M`` at the registers, and
+each port register is clocked within 0.5 ns of ``M``. With 0.27 ns of
+uncertainty and about 0.35 ns of flop setup or 0.45 ns of clock-to-output, the
+time left for the wire and buffer between pin and register is:
+
+======================================  ======  ====================================
+ports                                   budget  left for the pin's wire and buffer
+======================================  ======  ====================================
+composite inputs                        3.6 ns  8.0 - 0.27 - 0.35 - 3.6 - 0.5 = 3.28 ns
+packet port and strobe inputs           4.9 ns  8.0 - 0.27 - 0.35 - 4.9 - 0.5 = 1.98 ns
+composite outputs                       4.5 ns  8.0 - 0.27 - 0.45 - 4.5 - 0.5 = 2.28 ns
+``pkt_tready``                          4.9 ns  8.0 - 0.27 - 0.45 - 4.9 - 0.5 = 1.88 ns
+status outputs                          4.0 ns  8.0 - 0.27 - 0.45 - 4.0 - 0.5 = 2.78 ns
+======================================  ======  ====================================
+
+Every port register lies within 250 um of its pin, which takes under 0.5 ns,
+so the ports keep at least 1.38 ns (``pkt_tready``). The binding limit is the clock: the
+composite output registers at the east edge lie about 1.5 mm from the tap and
+must still be clocked within 0.5 ns of ``M``. Release 1.1 held them within
+0.295 ns with the same tree.
+
+Reset and the scan-mode bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``scan_mode`` the reset synchronizer passes ``rst_n`` straight to every
+flop. That path is used only in scan shift at 25 MHz and is timed there. In
+functional use ``scan_mode`` is low and ``rst_n`` reaches only the
+synchronizer's two flops. The functional timing models are therefore written
+with ``scan_mode`` held at 0 and ``scan_en`` free, so they carry no recovery
+check at every flop at 8.0 ns, which no mode has. With ``scan_mode`` free, as
+in release 1.1's models, that check would read about -0.53 ns in the chip,
+with ``rst_n`` arriving 4.9 ns after the mean clock arrival. The chip test of
+the views times the block the same way.
+
+Cells, utilization and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade adds no register. Synthesis for 8.0 ns gives more speed to the
+logic than it did for 8.928 ns, and the SRAM clock branches add a few cells
+(runs record Measurement at 8.0 ns, and the grade's runs records for the
+counts). The outline governs, so the starting utilization is what the grade's
+cells give in release 1.1's 2.888 mm2 of free rows: 56.0%, the same as
+release 1.1 within the check's tolerance. The floorplan check's band stays at
+56% with one point either side, since the outline and rows are fixed and only
+the cells can move the figure.
+
+Hold is repaired at the fast corner to the specification's 0.05 ns, with more
+margin only at the SRAM inputs, as before. The SRAM clock pins now come early
+and the read registers less late, so the scan links into the read registers
+need less hold delay than in release 1.1. Scan shift keeps eight chains,
+stitched by location, with the new registers joining them where they lie.
