@@ -33,6 +33,11 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
 }
 # synthesis and layout leave scan_en and scan_mode free, so that shift paths get hold repair too
+if {$mode eq "layout"} {
+    # scan_mode is static in both modes, so its own paths (the SRAM enables' gating and the reset bypass's select)
+    # meet no edge; left timed, they race the SRAMs' early clock at the functional period and draw repair
+    set_false_path -from [get_ports scan_mode]
+}
 
 # port groups
 set composite_inputs [get_ports {cin_tdata[*] cin_tvalid cout_tready}]
