@@ -27,11 +27,14 @@ if {$part eq "abstract"} {
 
 } else {
 
-    # The model is written without case analysis, so that the scan ports keep their arcs, and without the port
-    # drivers, whose delay it would otherwise carry into every arc.
+    # The model is written without the port drivers, whose delay it would otherwise carry into every arc, and with
+    # scan_en free, so that the scan ports keep their arcs. scan_mode is held at 0: with it free, the scan-mode
+    # reset bypass gives rst_n a recovery check at every flop at the functional period, which no mode has, since
+    # the tester drives that path only in shift at 25 MHz.
     set ::env(SIGNOFF_MODE) layout
     set ::env(PORT_DRIVERS) 0
     read_sdc $sdc_file
+    set_case_analysis 0 [get_ports scan_mode]
     set_propagated_clock [all_clocks]
     write_timing_model -library_name cfr_$corner $views/cfr_$corner.lib
 

@@ -351,13 +351,14 @@ if {$part eq "block"} {
     read_spef $views/cfr.spef
     read_sdc $views/cfr.sdc
 
-    # The models are written without case analysis, so the block is timed here without it too.
+    # The models are written with scan_mode alone held at 0, so the block is timed here the same way.
     set constraints [read [set file [open $views/cfr.sdc]]]
     close $file
     set held [regexp -all -inline {set_case_analysis \S+ \[get_ports \{?([^\]\}]+)\}?\]} $constraints]
     foreach {line port} $held {
         unset_case_analysis [get_ports $port]
     }
+    set_case_analysis 0 [get_ports scan_mode]
     set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $constraints]]
     if {[llength $references] != 1} {
         error "chip_views.tcl: $views/cfr.sdc names [llength $references] reference pins, not one"
