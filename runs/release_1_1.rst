@@ -209,3 +209,21 @@ GB resident) after 20 checks had passed, because a CI clone ran on the
 machine beside the two sign-offs. ``signoff run --release`` on that build
 passed with 30 checks. That attempt signs nothing off; the runs above, on a
 machine with nothing else running, replace it.
+
+A later run from a clean clone
+------------------------------
+
+In a later fresh clone of commit d448430 (the records of this release after
+its release commit, with the same build inputs), with an empty ``HOME`` and
+nothing else running, ``make signoff`` failed. Release 1.0's configuration
+ended in ``SIGNOFF PASS`` with 30 checks, ``lock`` included, and all fourteen
+view sums of both releases equalled their records, but the kernel killed
+release 1.1's sign-off for lack of memory (a 9.5 GB sign-off process, 15
+minutes after the two sign-offs started side by side). Run alone afterwards on
+the same build, release 1.1's configuration ended in ``SIGNOFF PASS`` with 31
+checks, ``lock`` included, in 67 minutes, with the figures above (setup
++0.319 ns, hold +0.049 ns, 78.18 mW, goals 10 of 10). ``make signoff`` of
+commit c6a721f starts both sign-offs side by side and does not fit this
+machine's 47 GB. The way that fits runs the two make lines of its
+``signoff`` target and then the two sign-offs one after the other, as the
+README gives it.
