@@ -99,3 +99,114 @@ foreach inst [$block getInsts] {
     }
 }
 puts "floorplan: $pinned SRAM read registers placed at their pins"
+
+# composite output registers at their pins
+# The output delay leaves about a nanosecond behind the clock tree, and placement left these registers by the
+# reduction, over a millimetre from their pins. Each output port's register is put on the row opposite its pin,
+# against the core's edge, with the registers that feed it through logic alone just inside it, and kept there.
+# The pin placer packs these pins closer than a row, so a register whose row is taken goes to the next free one up.
+proc register_sources {register} {
+    set sources {}
+    set todo [list [[$register findITerm D] getNet]]
+    set seen [dict create]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend sources $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend todo [$input getNet]
+                }
+            }
+        }
+    }
+    lsort -unique $sources
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set wanted 0
+    foreach pattern $output_register_ports {
+        if {[string match $pattern $name]} {
+            set wanted 1
+        }
+    }
+    if {!$wanted || [$bterm getIoType] ne "OUTPUT"} continue
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || [[lindex $drivers 0] findITerm CLK] eq "NULL"} {
+        error "read_registers.tcl: output $name is not driven by one register"
+    }
+    lappend port_registers [list $bterm [lindex $drivers 0] [register_sources [lindex $drivers 0]]]
+}
+if {![llength $port_registers]} {
+    error "read_registers.tcl: no output matches $output_register_ports"
+}
+
+# a source that feeds several port registers goes beside the one with the fewest sources (the valid beside the
+# valid, not beside a data bit that it gates)
+set beside [dict create]
+set by_sources [lsort -command {apply {{a b} { expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]} }}} $port_registers]
+foreach item $by_sources {
+    lassign $item bterm register sources
+    foreach source $sources {
+        if {![dict exists $beside $source]} {
+            dict set beside $source $register
+        }
+    }
+}
+
+# in pin order, the port's register against the core's edge
+set die [$block getDieArea]
+set pinned 0
+set sorted {}
+foreach item $port_registers {
+    lassign $item bterm
+    set pin [$bterm getBBox]
+    if {[$pin yMin] <= [$die yMin] || [$pin yMax] >= [$die yMax]} {
+        error "read_registers.tcl: [$bterm getName] is not on the east or west edge"
+    }
+    lappend sorted [list [expr {([$pin yMin] + [$pin yMax]) / 2}] {*}$item]
+}
+set free_y [dict create west [$core yMin] east [$core yMin]]
+foreach item [lsort -integer -index 0 $sorted] {
+    lassign $item pin_y bterm register sources
+    set pin [$bterm getBBox]
+    set side [expr {[$die xMax] - [$pin xMax] < [$pin xMin] - [$die xMin] ? "east" : "west"}]
+    set y [snap [expr {$pin_y - $row_height_dbu / 2}] [$core yMin] $row_height_dbu]
+    set y [expr {max($y, [dict get $free_y $side])}]
+    dict set free_y $side [expr {$y + $row_height_dbu}]
+    set cells [list $register]
+    foreach source $sources {
+        if {[dict get $beside $source] eq $register} {
+            lappend cells $source
+        }
+    }
+    set x [expr {$side eq "east" ? [$core xMax] : [$core xMin]}]
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        if {$side eq "east"} {
+            set x [expr {[$core xMin] + ($x - $width - [$core xMin]) / $site_width_dbu * $site_width_dbu}]
+            set left $x
+        } else {
+            set left $x
+            set x [expr {$x + $width}]
+        }
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $left $y
+        $inst setPlacementStatus FIRM
+        incr pinned
+    }
+}
+puts "floorplan: $pinned output registers placed at their pins"

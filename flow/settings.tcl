@@ -75,6 +75,7 @@ set place_density 0.68
 set place_seed 1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*}
 set thread_count 8
+set output_register_ports {cout_tdata* cout_tvalid}
 
 # clock tree
 set clock_gate_master sg13g2_slgcp_1
