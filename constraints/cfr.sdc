@@ -37,6 +37,9 @@ if {$mode eq "layout"} {
     # scan_mode is static in both modes, so its own paths (the SRAM enables' gating and the reset bypass's select)
     # meet no edge; left timed, they race the SRAMs' early clock at the functional period and draw repair
     set_false_path -from [get_ports scan_mode]
+    # rst_n's setup paths here are the bypass's, which scan shift times at 25 MHz, and the synchronizer's, which
+    # the mode func times; at the functional period the bypass to the east edge's registers drew repair
+    set_false_path -setup -from [get_ports rst_n]
 }
 
 # port groups

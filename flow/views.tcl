@@ -35,6 +35,9 @@ if {$part eq "abstract"} {
     set ::env(PORT_DRIVERS) 0
     read_sdc $sdc_file
     set_case_analysis 0 [get_ports scan_mode]
+    # the layout mode's own exceptions on the static and reset pins steer repair only, and a model must keep
+    # rst_n's recovery check at the synchronizer
+    reset_path -from [get_ports {rst_n scan_mode}]
     set_propagated_clock [all_clocks]
     write_timing_model -library_name cfr_$corner $views/cfr_$corner.lib
 
