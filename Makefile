@@ -37,7 +37,7 @@ synth: $(FLOW_DIR)/synth.v
 
 # floorplan, macros, pins, scan flops and power grid
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth.v $(SDC) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
-	flow/pins.tcl flow/scan_replace.tcl flow/read_registers.tcl flow/power_grid.tcl
+	flow/pins.tcl flow/pin_places.txt flow/scan_replace.tcl flow/read_registers.tcl flow/power_grid.tcl
 $(FLOW_DIR)/stamps/floorplan: FORCE $(FLOW_DIR)/synth.v | $(FLOW_DIR)/stamps
 	$(call stamp,$(TOOL_VERSIONS),$(FLOORPLAN_INPUTS))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/stamps/floorplan
@@ -128,6 +128,11 @@ feed-points-current: $(FLOW_DIR)/final.def
 	@mkdir -p build/feed_points
 	$(PYTHON) scripts/feed_points.py --def $< --settings flow/settings.tcl --out build/feed_points/cfr125.feed.toml
 	diff -q $(FEED_POINTS) build/feed_points/cfr125.feed.toml
+
+# release 1.1's signal pins, from its routed DEF (PIN_SOURCE_DEF, a build of commit c6a721f)
+pin-places:
+	@test -n "$(PIN_SOURCE_DEF)" || { echo "pin-places: name release 1.1's routed DEF as PIN_SOURCE_DEF"; exit 1; }
+	$(PYTHON) scripts/pin_places.py --def $(PIN_SOURCE_DEF) --out flow/pin_places.txt
 
 # picture of the placed layout
 PICTURE_INPUTS := $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl

@@ -15,26 +15,30 @@ proc ports {args} {
     }
     return $names
 }
-set die_right $die_width
-set die_top $die_height
 
-# clock and reset at the south-west corner, in the clock channel
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list $reset_pin_offset 0] -force_to_die_boundary
-
-# scan in the scan channel
-set_io_pin_constraint -pin_names [ports scan_*] \
-    -region bottom:[lindex $scan_channel_span 0]-[lindex $scan_channel_span 1]
-
-# packet port, strobe and status in the north channel
-set_io_pin_constraint -pin_names [ports pkt_* burst_strobe stat_*] \
-    -region top:[lindex $north_channel_span 0]-[lindex $north_channel_span 1]
-
-# composite in on the west edge below the delay line, out on the east edge within the band
-set delay_box [$delay_line getBBox]
-set west_top [expr {[$delay_box yMin] / double($dbu) - $macro_halo}]
-set_io_pin_constraint -pin_names [ports cin_*] -region left:[expr {$band_y0 + $macro_halo}]-$west_top
-set_io_pin_constraint -pin_names [ports cout_*] \
-    -region right:[expr {$band_y0 + $macro_halo}]-[expr {$band_y1 - $macro_halo}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# every signal pin where release 1.1 has it
+# The pin placer's choice within each edge's span follows the netlist, so the grade places each pin from the
+# table of release 1.1's pins and its abstract keeps release 1.1's pins.
+set table [open $pin_places]
+set placed 0
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name layer x y width height
+    if {[$::block findBTerm $name] eq "NULL"} {
+        error "pins.tcl: no port $name"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+        -force_to_die_boundary
+    incr placed
+}
+close $table
+set signal_ports 0
+foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+if {$placed != $signal_ports} {
+    error "pins.tcl: $pin_places places $placed pins of $signal_ports signal ports"
+}
+puts "floorplan: $placed signal pins placed from $pin_places"

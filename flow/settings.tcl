@@ -50,6 +50,7 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set clock_pin_offset 30.0
 set reset_pin_offset 40.0
+set pin_places flow/pin_places.txt
 
 # power grid
 set rail_width 0.44
