@@ -26,7 +26,7 @@ $(VIEWS_DIR)/cfr.gds: $(VIEWS_LAYOUT)/final.gds
 
 # The checks read the DEF, the abstract and both models in one pass. A model keeps its early delays in the timing
 # groups with an sdf_cond, so clock-to-output is taken from the other group, at the first entry of its table (the
-# smallest clock slew and load).
+# smallest clock slew and load). scan_mode is held at 0 in the models, so it alone has no arc.
 define views_sanity
 function fail(message) { print "views: FAIL " message; failed = 1 }
 
@@ -78,7 +78,7 @@ END {
                 fail(corner " model has no pin " port)
             } else if (direction[corner, port] != direction[key]) {
                 fail(corner " model: " port " is " direction[corner, port] ", the DEF says " direction[key])
-            } else if (direction[key] == "input" && port != "clk") {
+            } else if (direction[key] == "input" && port != "clk" && port != "scan_mode") {
                 inputs++
                 if (arcs[corner, port] ~ /setup_rising/ && arcs[corner, port] ~ /hold_rising/) checked_inputs++
                 else fail(corner " model: " port " has no setup or no hold arc")

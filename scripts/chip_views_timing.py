@@ -111,8 +111,9 @@ def main():
     ungrouped = sorted(name for name, row in chip.items() if row["group"] not in GROUPS)
     if ungrouped:
         problems.append(f"{len(ungrouped)} pins in no port group ({', '.join(ungrouped[:4])})")
+    # scan_mode is held at 0 in the models, so it alone is a static pin without checks
     for column, check in (("setup", "setup"), ("hold", "hold")):
-        unchecked = sorted(name for name, row in chip.items() if row[column] is None)
+        unchecked = sorted(name for name, row in chip.items() if row[column] is None and name != "scan_mode")
         if unchecked:
             problems.append(f"no {check} check at {len(unchecked)} pins ({', '.join(unchecked[:4])})")
         negative = sorted((row[column], name) for name, row in chip.items()
