@@ -1,35 +1,18 @@
 name,figure,value
-cfr,bench_cycles,42850
-cfr,bench_latency_cycles,542
-cfr,bench_peak_to_tap_cycles,31
-cfr,bench_rebuild_cycles,1590
-cfr,bench_samples_per_cycle,1
-cfr,cell_area_um2,1.72246e+06
-cfr,core_area_um2,5.61989e+06
-cfr,die_area_um2,5.776e+06
-cfr,excepted_endpoints,0
-cfr,exceptions,2
-cfr,hold_slack_ns,0.048976
-cfr,period_ns,8.928
-cfr,power_mw,78.1651
-cfr,setup_slack_ns,0.319509
-cfr,synth_cells,97548
-cfr,timed_endpoints,54090
-cfr,wire_length_um,4.27841e+06
-cfr_eco,bench_cycles,42850
-cfr_eco,bench_latency_cycles,542
-cfr_eco,bench_peak_to_tap_cycles,31
-cfr_eco,bench_rebuild_cycles,1590
-cfr_eco,bench_samples_per_cycle,1
-cfr_eco,cell_area_um2,1.72282e+06
-cfr_eco,core_area_um2,5.61989e+06
-cfr_eco,die_area_um2,5.776e+06
-cfr_eco,excepted_endpoints,0
-cfr_eco,exceptions,2
-cfr_eco,hold_slack_ns,0.048976
-cfr_eco,period_ns,8.928
-cfr_eco,power_mw,78.1785
-cfr_eco,setup_slack_ns,0.319475
-cfr_eco,synth_cells,97804
-cfr_eco,timed_endpoints,54090
-cfr_eco,wire_length_um,4.28061e+06
+cfr125,bench_cycles,42850
+cfr125,bench_latency_cycles,542
+cfr125,bench_peak_to_tap_cycles,31
+cfr125,bench_rebuild_cycles,1590
+cfr125,bench_samples_per_cycle,1
+cfr125,cell_area_um2,1.72508e+06
+cfr125,core_area_um2,5.61989e+06
+cfr125,die_area_um2,5.776e+06
+cfr125,excepted_endpoints,0
+cfr125,exceptions,2
+cfr125,hold_slack_ns,0.081183
+cfr125,period_ns,8
+cfr125,power_mw,87.3267
+cfr125,setup_slack_ns,0.27972
+cfr125,synth_cells,98480
+cfr125,timed_endpoints,54066
+cfr125,wire_length_um,4.27562e+06
