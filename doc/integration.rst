@@ -52,7 +52,8 @@ pins                   dir   count  edge    layer   span along the edge (um)
 Port budgets
 ------------
 
-The specification's budgets, in mode ``func`` at 112 MHz (8.928 ns). Input and
+The specification's budgets, in mode ``func`` at 125 MHz (8.0 ns), the same
+in nanoseconds as release 1.1's at 112 MHz. Input and
 output delays count from the block's mean clock arrival at its registers, and
 are what the chip's logic and wires may take outside the block. Inputs are
 driven by ``sg13g2_buf_4``.
@@ -72,7 +73,11 @@ scan outputs                                 4.0        0.0        20
 ===========================================  =========  =========  ==========
 
 In mode ``shift`` (25 MHz) every port has 10 ns of input or output delay and
-0 ns minimum.
+0 ns minimum. That includes ``rst_n``, which in ``scan_mode`` reaches every
+flop with a reset through the synchronizer's bypass: the tester must hold
+``rst_n`` within 10 ns of the mean clock arrival at the block's registers.
+The timing models are functional and do not carry that path (see Hand-off
+views).
 
 Supplies
 --------
@@ -114,14 +119,16 @@ Clock and reset
 
 ``clk`` enters on the south edge 30 um from the south-west corner. A trunk of
 buffers on Metal4 and Metal5 takes it to the centre of the logic band, and a
-tree from there reaches 12,488 clock pins. The mean clock arrival at the
-registers is 2.09 ns at the slow corner, 1.34 ns at the typical and 0.92 ns
-at the fast one (whole sign-off of commit 10a7b2e). Every port budget counts
+tree from there reaches the registers. The ten SRAMs' clock pins are fed from
+the trunk by branches of their own, about 0.85 ns ahead of their read
+registers, because the SRAMs' read takes 7.84 ns of the 8.0 ns period with
+derates. The mean clock arrival at the registers is 2.26 ns at the slow
+corner, 1.46 ns at the typical and 1.00 ns at the fast one, with a register
+skew of 0.10 ns (sign-off's checks on the project's layout of commit 69eeb57;
+the runs record Release 2.0 gives the release's). Every port budget counts
 from that mean, so the chip's clock tree must balance the registers that talk
-to the block against it, not against the ``clk`` pin. The Liberty models carry
-the insertion as minimum and maximum clock tree paths on ``clk``: 1.92 to
-2.42 ns at the slow corner and 0.88 to 1.11 ns at the fast one, with an ideal
-edge at the pin (more with a slower edge, as the models' tables give).
+to the block against it, not against the ``clk`` pin. The Liberty models
+carry the insertion as minimum and maximum clock tree paths on ``clk``.
 
 ``rst_n`` is asynchronous and may come from anywhere. Its assertion clears the
 control registers at once, and its release passes through the block's two-stage
@@ -130,6 +137,13 @@ synchronizer. The minimum reset is four cycles of ``clk`` with ``rst_n`` low.
 edge after ``rst_n`` is sampled high, and ``cout_tvalid`` stays low and
 ``cout_tdata`` zero for the first 542 edges after the release. The interface
 description gives the block's behaviour in and after reset in full.
+
+The block works in cycles, so the 125 MHz grade behaves exactly as release
+1.1 in every cycle. The cancellation pulse's prototype is loaded by a
+prototype packet, and the specification (Prototype derivation) computes its
+table for a sample rate of 112 MHz, 413.54 samples to a GMSK symbol. A chip
+that runs the composite at 125 MHz, 461.54 samples to a symbol, loads a table
+computed for that rate by the same derivation.
 
 Test
 ----
@@ -142,14 +156,14 @@ gates are open while ``scan_en`` is high. Shift runs at 25 MHz (40 ns).
 ======  ================  =================  ======
 chain   input             output             flops
 ======  ================  =================  ======
-0       ``scan_in[0]``    ``scan_out[0]``    1,559
-1       ``scan_in[1]``    ``scan_out[1]``    1,559
-2       ``scan_in[2]``    ``scan_out[2]``    1,558
-3       ``scan_in[3]``    ``scan_out[3]``    1,559
-4       ``scan_in[4]``    ``scan_out[4]``    1,558
-5       ``scan_in[5]``    ``scan_out[5]``    1,559
-6       ``scan_in[6]``    ``scan_out[6]``    1,558
-7       ``scan_in[7]``    ``scan_out[7]``    1,559
+0       ``scan_in[0]``    ``scan_out[0]``    1,558
+1       ``scan_in[1]``    ``scan_out[1]``    1,558
+2       ``scan_in[2]``    ``scan_out[2]``    1,557
+3       ``scan_in[3]``    ``scan_out[3]``    1,558
+4       ``scan_in[4]``    ``scan_out[4]``    1,557
+5       ``scan_in[5]``    ``scan_out[5]``    1,558
+6       ``scan_in[6]``    ``scan_out[6]``    1,557
+7       ``scan_in[7]``    ``scan_out[7]``    1,558
 ======  ================  =================  ======
 
 Every flop shifts on the rising edge of ``clk`` and passes its data unchanged.
@@ -198,8 +212,14 @@ Each model is written with only its own corner's libraries loaded, from
 but ``clk`` has setup and hold arcs, and every output a clock-to-output arc.
 ``clk`` carries the block's clock insertion as its minimum and maximum clock
 tree paths, which the chip's clock tree must allow for. The models are written
-without case analysis, so the scan ports keep their arcs, and without drivers
-on the inputs. Their setup and hold arcs include the block's 5% on-chip
+with ``scan_mode`` held at 0 and ``scan_en`` free, so the scan ports but
+``scan_mode`` keep their arcs, and without drivers on the inputs.
+``scan_mode`` is a static pin with no arc. With it free, as in the models of
+releases 1.0 and 1.1, the scan-mode reset bypass gave ``rst_n`` a recovery
+check at every flop at the functional period, which no mode of the block
+has, and in the chip at 125 MHz that check would read about -0.5 ns. In
+functional use ``rst_n`` reaches only the synchronizer's two flops, whose
+recovery check the models keep. Their setup and hold arcs include the block's 5% on-chip
 variation. Their clock-to-output and clock tree delays do not, so the chip's
 own derates apply to them.
 
@@ -208,7 +228,7 @@ with maximum and the fast corner with minimum RC, so a model can differ from
 sign-off's figures by that spread, and the fast model's clock-to-output may be
 slightly long for the chip's hold checks.
 
-``cfr.sdc`` holds the 112 MHz clock and its uncertainty, the 5% derates,
+``cfr.sdc`` holds the 125 MHz clock and its uncertainty, the 5% derates,
 ``scan_en`` and ``scan_mode`` at 0, the port loads and drivers, and the port
 budgets. The budgets count from the mean clock arrival at the block's
 registers, which the file names as one register's clock pin
@@ -234,8 +254,8 @@ name and routed. Each corner is timed in a session of its own with only that
 corner's model loaded. The port budgets of mode ``func`` are set outside the
 block, counted from the mean clock arrival at the register that ``cfr.sdc``
 names. The figures are compared with the block's own timing from ``cfr.v``,
-``cfr.spef`` and ``cfr.sdc`` at the same corner, without case analysis, as the
-models were written. The block's GDS is placed in a chip GDS at the same
+``cfr.spef`` and ``cfr.sdc`` at the same corner, with ``scan_mode`` alone held
+at 0, as the models were written. The block's GDS is placed in a chip GDS at the same
 position, and each of the block's 62 TopMetal1 supply straps, as the block's
 own GDS draws them, must carry TopVia2 cuts of the chip. ``make
 chip-views-fails`` runs the same check on views with three faults: an abstract

@@ -12,7 +12,7 @@ Ports
 ======================  =====  ==============  ======  =========================================================
 port                    dir    width           edge    function
 ======================  =====  ==============  ======  =========================================================
-``clk``                 in     1               south   112 MHz clock, within 60 um of the south-west corner
+``clk``                 in     1               south   125 MHz clock, within 60 um of the south-west corner
 ``rst_n``               in     1               south   block reset, active low, asynchronous assertion
 ``cin_tdata``           in     32              west    composite sample, I in [15:0], Q in [31:16], signed Q1.15
 ``cin_tvalid``          in     1               west    sample valid

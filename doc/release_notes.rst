@@ -1,6 +1,73 @@
 Almada-CFR release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 125 MHz grade of the block: release 1.1 closed at 8.0 ns.
+Nothing changes at the ports. Every port behaves as in release 1.1 in every
+cycle (latency 542, peak to first tap 31, hop set to armed 1,589 and 1,590,
+the flags, ``pkt_tready``, ``cout_tvalid`` and zero data in invalid slots),
+and the outline, pin names, places, sizes and layers and the supply straps are
+release 1.1's. The block drops into the chip where release 1.1 sits.
+
+Inside, the SRAM clock pins are driven from the clock trunk by branches of
+their own, about 0.85 ns ahead of their read registers, because the SRAMs'
+read takes 7.84 ns of the 8.0 ns with derates. The peak detector's square root
+is shared out anew over its stages, and the composite output registers stand
+at their pins. The timing models are written with ``scan_mode`` held at 0
+(see What the chip must redo).
+
+Its release runs are in the runs record Release 2.0.
+
+What changed
+~~~~~~~~~~~~
+
+``make views`` writes the views to ``build/views/``:
+
+The views' sizes and SHA-256 sums are given in the runs record Release 2.0,
+from ``build/views/manifest.txt`` of its clean checkout.
+
+- ``cfr.lef``: equal to release 1.1's but for the pins' antenna figures
+  (``ANTENNA*`` lines), which follow the block's new wires. Every line
+  without ``ANTENNA`` is release 1.1's, byte for byte.
+- ``cfr_slow.lib`` and ``cfr_fast.lib``: new, at 125 MHz. They carry the
+  block's new clock insertion and clock-to-output, and no arc on
+  ``scan_mode``.
+- ``cfr.v``, ``cfr.spef`` and ``cfr.gds``: a new layout (new netlist, scan
+  chains of 1,557 and 1,558 flops, new wires).
+- ``cfr.sdc``: the 8.0 ns clock, the same port budgets in nanoseconds, and a
+  new reference register for the mean clock arrival.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The ports, their behaviour in every cycle, the pins and the outline, the
+supply pins and the chip's TopMetal2 straps and feed points over the block,
+the scan ports and shift at 25 MHz, and the minimum reset.
+
+What the chip must redo
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Time the block with the new models at 125 MHz. Their clock insertion
+  changed (mean arrival at the registers 2.26 ns at the slow corner and
+  1.00 ns at the fast one, against 2.09 and 0.92 ns), so the chip's tree balances the registers that talk to
+  the block against the new mean arrival.
+- Hold ``scan_mode`` static in functional use, as before. The models no
+  longer time ``rst_n`` through the scan-mode bypass at the functional period.
+  In scan shift the tester keeps ``rst_n`` within the shift mode's 10 ns
+  budget, which the block's own sign-off times.
+- Load a prototype table computed for the chip's sample rate (integration
+  notes, Clock and reset).
+- Redo the chip's DRC, LVS and IR drop with the new GDS. Pin access, the
+  floorplan and the supply straps stay as they are.
+
+Main figures
+~~~~~~~~~~~~
+
+The README's table gives the targets against the grade's measured results,
+with the run that made each.
+
 Release 1.1
 -----------
 

@@ -669,9 +669,9 @@ group                                  slack at   cause                         
 =====================================  =========  ==========================================  ========================================
 pulse buffer k and delay line, SRAM    -0.50 ns   clock-to-output 7.84 ns with the derate,    SRAM clock pins early, lead 0.80 to
 read to read register                             a lead of only 0.25 ns                      0.95 ns (SRAM read paths below)
-pulse buffer k to generator k          -0.19 ns   1.5 mm from the read register to a          each generator in a region at its own
-                                                  generator placed far from its buffer,       buffer's pins
-                                                  then the whole multiply
+pulse buffer k to generator k          -0.19 ns   1.5 mm from the read register to a          none in the RTL, the layout's repair;
+                                                  generator placed far from its buffer,       regions at the buffers were tried and
+                                                  then the whole multiply                     left out (Floorplan and clock)
 peak detector to peak detector         -0.05 ns   four wide restoring root steps in one       root steps shared out anew over the same
                                                   cycle                                       stages, at most three wide steps a stage
 rebuild engine to rebuild engine       -0.01 ns   one CORDIC step, a 22-bit adder chain       none in the RTL, the layout's repair
@@ -695,20 +695,30 @@ dropped (DR-35). At global route, with the SRAM clock lead and the detector's
 new steps, it gave +0.236 ns against +0.232 ns without it, and cost 1,552
 registers and four points of utilization. Without the split the generator
 groups lay at +0.20 ns (pulse buffer k to generator k, over 1.2 mm) and
-+0.24 ns at global route, and the regions at the buffers take the wire out of
-the first.
++0.24 ns at global route.
 
 Floorplan and clock
 ~~~~~~~~~~~~~~~~~~~
 
 The die, core, rows, macro places and orientations, channels, pins and power
 grid are release 1.1's, so the abstract is expected to equal release 1.1's
-byte for byte. Two placement rules are added, each found by query. Each
-generator's cells are placed in a region beside the pins of its own pulse
-buffer, so that its read registers and its first stage lie together, and the
-composite output registers are placed at their east-edge pins like the SRAM
-read registers at theirs. The reduction stays at the band's centre, and its
-three transport registers share the 1.5 mm to the east edge.
+byte for byte. Two placement rules are added, each finding its cells by
+query. The composite output registers are placed at their east-edge pins, on
+the row opposite each pin against the core's edge, with the registers that
+feed them through logic alone just inside, as the SRAM read registers are at
+theirs. The transport registers between the reduction at the band's centre
+and those output registers are then moved to even shares of the way after
+global placement, so that no hop crosses the band alone.
+
+Each generator was also to be placed in a region beside the pins of its own
+pulse buffer. Regions sized from the generators' cells (found through the
+logic that feeds only their registers) put every generator within 270 um of
+its buffer, but cost the generator groups 0.1 to 0.8 ns at the tree and at
+global route against the same flow without them, and moved by several tenths
+from one placement to another (runs record Closure at 125 MHz). Those groups
+are limited by the 30 to 38 levels of the multiply, not by the wire, and the
+region crowded each multiplier. The generators are therefore placed by the
+timing-driven placement, as in release 1.1, and the regions are left out.
 
 The clock trunk and the tree from the tap are release 1.1's. The SRAM clock
 pins stay off the tree while it is built and are then driven from earlier
