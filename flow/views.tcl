@@ -37,7 +37,7 @@ if {$part eq "abstract"} {
     set_case_analysis 0 [get_ports scan_mode]
     # the layout mode's own exceptions on the static and reset pins steer repair only, and a model must keep
     # rst_n's recovery check at the synchronizer
-    reset_path -from [get_ports {rst_n scan_mode}]
+    unset_path_exceptions -from [get_ports {rst_n scan_mode}]
     set_propagated_clock [all_clocks]
     write_timing_model -library_name cfr_$corner $views/cfr_$corner.lib
 
