@@ -103,9 +103,9 @@ This is the chip grid of the kit's reference flow, placed so that its lines
 fall at these offsets over the block. The chip places the block so that its
 own grid meets them, or adds local straps over the block that do. Sign-off
 feeds the block at exactly these 1,512 crossings, and measured a static drop
-of 0.069% on ``VDD`` and 0.042% on ``VSS`` at the workload's 78.2 mW (whole
-sign-off of commit 10a7b2e). The block therefore uses 2.3% of the
-specification's 3% limit, and 2.93% of the supply (35 mV) remains for the
+of 0.060% on ``VDD`` and 0.061% on ``VSS`` at the workload's 87.5 mW at
+125 MHz (release run of release 2.0). The block therefore uses about 2% of the
+specification's 3% limit, and 2.94% of the supply (35 mV) remains for the
 chip's grid from its pads to these crossings. The straps are 2.2 um wide, so
 the kit's rule on TopMetal2 lines wider than 5 um (TM2.bR) does not bind them.
 A crossing that the chip leaves out moves the drop, which
@@ -122,10 +122,9 @@ buffers on Metal4 and Metal5 takes it to the centre of the logic band, and a
 tree from there reaches the registers. The ten SRAMs' clock pins are fed from
 the trunk by branches of their own, about 0.85 ns ahead of their read
 registers, because the SRAMs' read takes 7.84 ns of the 8.0 ns period with
-derates. The mean clock arrival at the registers is 2.26 ns at the slow
-corner, 1.46 ns at the typical and 1.00 ns at the fast one, with a register
-skew of 0.10 ns (sign-off's checks on the project's layout of commit 69eeb57;
-the runs record Release 2.0 gives the release's). Every port budget counts
+derates. The mean clock arrival at the registers is 2.19 ns at the slow
+corner, 1.41 ns at the typical and 0.98 ns at the fast one, with a register
+skew of 0.09 ns (release run of release 2.0). Every port budget counts
 from that mean, so the chip's clock tree must balance the registers that talk
 to the block against it, not against the ``clk`` pin. The Liberty models
 carry the insertion as minimum and maximum clock tree paths on ``clk``.

@@ -18,15 +18,29 @@ is shared out anew over its stages, and the composite output registers stand
 at their pins. The timing models are written with ``scan_mode`` held at 0
 (see What the chip must redo).
 
-Its release runs are in the runs record Release 2.0.
+Release 2.0 is commit 2398611. From a clean checkout of it, ``signoff run
+--release`` ended in ``SIGNOFF PASS`` (29 checks) on the build of its ``make
+signoff`` (runs record Release 2.0).
 
 What changed
 ~~~~~~~~~~~~
 
 ``make views`` writes the views to ``build/views/``:
 
-The views' sizes and SHA-256 sums are given in the runs record Release 2.0,
-from ``build/views/manifest.txt`` of its clean checkout.
+================  =============  ================================================================
+file              bytes          SHA-256
+================  =============  ================================================================
+``cfr.lef``              89,268  6b8a3caeaf36e801bd4e8aa4af7a1a4655c6d2d8b683085247a5a3203f070708
+``cfr_slow.lib``        471,310  2b4024fc671bb05f04e4d750e59437dcf6eb8f2238a838bced22b1cdcc2356ee
+``cfr_fast.lib``        469,042  8dcc427807d9e031b1ad3cafad6148ae12616cd67d310b2a8078328491e4239e
+``cfr.v``            14,519,595  368f65def426e8d8cf8a3cb7c7f3248d4a1f2528d8af394a4201bbe461748f02
+``cfr.spef``        151,190,587  e2c4634ea8594f8f851ec263039e715308740ea8704da1e001438020c6fef8df
+``cfr.sdc``              64,964  ffdabdf49ae15da2ab08cb3a92cfe01017fa10674f920dbab602f8cdcb616cd8
+``cfr.gds``         116,345,128  c0d95c4e11433e95c490770be822b22a10f9eb942a0ec198e19be178f8c32a67
+================  =============  ================================================================
+
+A clean checkout of commit 2398611 and the project's build gave these same
+sums.
 
 - ``cfr.lef``: equal to release 1.1's but for the pins' antenna figures
   (``ANTENNA*`` lines), which follow the block's new wires. Every line
@@ -50,8 +64,8 @@ What the chip must redo
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - Time the block with the new models at 125 MHz. Their clock insertion
-  changed (mean arrival at the registers 2.26 ns at the slow corner and
-  1.00 ns at the fast one, against 2.09 and 0.92 ns), so the chip's tree balances the registers that talk to
+  changed (mean arrival at the registers 2.19 ns at the slow corner and
+  0.98 ns at the fast one, against 2.09 and 0.92 ns), so the chip's tree balances the registers that talk to
   the block against the new mean arrival.
 - Hold ``scan_mode`` static in functional use, as before. The models no
   longer time ``rst_n`` through the scan-mode bypass at the functional period.
@@ -65,8 +79,13 @@ What the chip must redo
 Main figures
 ~~~~~~~~~~~~
 
-The README's table gives the targets against the grade's measured results,
-with the run that made each.
+From the release run (runs record Release 2.0): setup at 8.0 ns +0.232 ns
+(slow), +1.856 ns (typical), +2.235 ns (fast); hold +0.349, +0.201 and
++0.108 ns; 111,523 placed cells; 87.5 mW at 125 MHz with the workload's
+activity (release 1.1: 78.2 mW at 112 MHz); static IR drop 0.060% on ``VDD``
+and 0.061% on ``VSS``; clock skew 0.091 ns, port skew 0.057 ns; the worst
+port group, the status outputs, +1.076 ns of setup. The README's table gives
+every target against its result.
 
 Release 1.1
 -----------

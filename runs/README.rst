@@ -50,13 +50,14 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `eco`_                         3848013  8        ECO layout checks   +0.319    0.00      0         0        83 nets rerouted over the goal of 72
 `eco`_                         3848013  8        ECO layout checks   +0.319    0.00      0         0        110,559 cells, 87 nets rerouted, PASS
 `release_1_1`_                 3848013  8        release             +0.319    0.00      0         0        commit c6a721f, three runs PASS
-`measure_125`_                 8a35e30  8        clock tree          -0.499    -78.10   0.0986    not run  98,732 cells, 56.24%, route stopped
-`grade_125`_                   dcc7242  8        global route        +0.236    0.00     n/a       not run  generator split, 60.42%
-`grade_125`_                   0822117  8        global route        +0.232    0.00     n/a       not run  56.01%
-`grade_125`_                   0822117  8        routed repair       +0.202    0.00     0         0        hold +0.074 ns, scratch build
-`grade_125`_                   0822117  8        layout checks       +0.256    0.00     0         0        hold +0.091 ns, scratch build
-`grade_125`_                   0822117  8        global route        -2.061    n/a      n/a       not run  generator regions, seed 1
-`grade_125`_                   0822117  8        global route        +0.064    0.00     n/a       not run  generator regions, seed 2
+`measure_125`_                 8a35e30  8        clock tree          -0.499    -78.10    0.0986    not run  98,732 cells, 56.24%, route stopped
+`grade_125`_                   dcc7242  8        global route        +0.236    0.00      n/a       not run  generator split, 60.42%
+`grade_125`_                   0822117  8        global route        +0.232    0.00      n/a       not run  56.01%
+`grade_125`_                   0822117  8        routed repair       +0.202    0.00      0         0        hold +0.074 ns, scratch build
+`grade_125`_                   0822117  8        layout checks       +0.256    0.00      0         0        hold +0.091 ns, scratch build
+`grade_125`_                   0822117  8        global route        -2.061    n/a       n/a       not run  generator regions, seed 1
+`grade_125`_                   0822117  8        global route        +0.064    0.00      n/a       not run  generator regions, seed 2
+`release_2_0`_                 0822117  8        release             +0.232    0.00      0         0        commit 2398611, --release PASS
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
@@ -86,3 +87,4 @@ whole sign-off holds the latest run, with the earlier one beside it.
 .. _release_1_1: release_1_1.rst
 .. _measure_125: measure_125.rst
 .. _grade_125: grade_125.rst
+.. _release_2_0: release_2_0.rst

@@ -110,3 +110,37 @@ the reduction were kept. They took the composite outputs' setup slack from
 layout mode no longer times ``rst_n``'s setup paths, which are the bypass's
 (timed in scan shift at 25 MHz) and the synchronizer's (timed in mode
 ``func``), nor anything from ``scan_mode``.
+
+Whole sign-off of the scratch build
+-----------------------------------
+
+The scratch build of commit 1e05a93 (the RTL freeze, the SRAM clock, no
+output registers at their pins yet) was judged by the whole sign-off with
+``--record`` into its own copy of ``runs/signoff.csv``. Its 26 checks before
+DRC all passed (``lock``, ``frozen`` and ``rebuilt`` not applicable), among
+them ``gatesim``, ``equiv``, ``rtl``, ``ir``, ``lvs`` and ``mutants``. Its
+``rtl`` check left 1,376 of 40,372 compare points to 20,000 random cycles.
+The run was stopped in DRC, after 2 h 7 min, with one deck of the kit's extra
+rules still running, to give the machine to the release runs of the same
+design. It signs nothing off.
+
+Hold cells
+----------
+
+On the grade's routed layout ``make hold-classes`` counts 193 hold cells
+(release 1.0: 4,665 before its hold repair was taken to its causes and 778
+after). The read registers are no longer clocked late, so the links into them
+need no delay::
+
+    class                   cells  delay  ends    skew   hold   need
+    SRAM inputs               125     29    74  +0.263 +0.365 -0.079
+    scan shift                 56      0    54  -0.146 -0.089 -0.085
+    output ports               11      0    11  +0.000 +0.000 -0.074
+    input ports                 1      0     1  -1.146 -0.065 -0.069
+    hold classes: 193 hold cells
+
+By the median every class would keep its hold slack without its cells. The
+125 at the SRAM inputs come from the flow's 0.1 ns of extra hold margin there,
+which release 1.1 needed with the SRAM clocks late and which the early SRAM
+clocks no longer need. The rest are the repair's own margin. They were left in
+for the release and are listed as open.
