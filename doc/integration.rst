@@ -5,7 +5,9 @@ The block is a hard macro of 3,040 um by 1,900 um (5.776 mm2) with one clock,
 ``clk``, and one supply pair, ``VDD`` and ``VSS`` (1.2 V). It is placed
 upright (R0), so that ``clk`` on its south edge faces the chip's south-west
 corner, where the clock generator is. Its ports are described in the interface
-description, and its floorplan in the specification.
+description, and its floorplan in the specification. This is the 125 MHz grade
+(release 2.0): it takes release 1.1's place in the chip unchanged, with the
+same outline, pins and behaviour in every cycle, and new timing views.
 
 Outline and halo
 ----------------
