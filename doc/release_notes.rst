@@ -18,9 +18,10 @@ is shared out anew over its stages, and the composite output registers stand
 at their pins. The timing models are written with ``scan_mode`` held at 0
 (see What the chip must redo).
 
-Release 2.0 is commit 2398611. From a clean checkout of it, ``signoff run
---release`` ended in ``SIGNOFF PASS`` (29 checks) on the build of its ``make
-signoff`` (runs record Release 2.0).
+Release 2.0 is signed off at commit 2398611 (tag ``release-2.0``). From a
+clean checkout of it, ``make signoff`` ended in ``SIGNOFF PASS`` (29 checks,
+the kit's extra DRC rules included), and ``signoff run --release`` on the same
+build in ``SIGNOFF PASS`` (29 checks) (runs record Release 2.0).
 
 What changed
 ~~~~~~~~~~~~

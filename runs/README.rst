@@ -57,7 +57,7 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `grade_125`_                   0822117  8        layout checks       +0.256    0.00      0         0        hold +0.091 ns, scratch build
 `grade_125`_                   0822117  8        global route        -2.061    n/a       n/a       not run  generator regions, seed 1
 `grade_125`_                   0822117  8        global route        +0.064    0.00      n/a       not run  generator regions, seed 2
-`release_2_0`_                 0822117  8        release             +0.232    0.00      0         0        commit 2398611, --release PASS
+`release_2_0`_                 0822117  8        release             +0.232    0.00      0         0        commit 2398611, two runs PASS
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
