@@ -6,6 +6,12 @@ cells = 210000
 [limits]
 ir_drop_pct = 3
 
+# power of the functional clock at the typical corner, on the whole workload run
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
@@ -88,3 +94,13 @@ max = 1600
 [[goal]]
 figure = "die_area_um2"
 max = 5776000
+
+# power on the workload's activity at the typical corner, no more than the 112 MHz grade drew (78.2 mW)
+[[goal]]
+figure = "power_mw"
+max = 78.0
+
+# the whole workload run of 42,850 cycles at 8.0 ns, so that no window of it stands for the power
+[[goal]]
+figure = "workload_ns"
+min = 340000
