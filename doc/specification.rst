@@ -818,3 +818,159 @@ margin only at the SRAM inputs, as before. The SRAM clock pins now come early
 and the read registers less late, so the scan links into the read registers
 need less hold delay than in release 1.1. Scan shift keeps eight chains,
 stitched by location, with the new registers joining them where they lie.
+
+Power at 125 MHz
+----------------
+
+The 125 MHz grade draws no more power on the workload than the 112 MHz grade
+did: at most 78.0 mW at the typical corner with the activity of the whole
+``workload`` run of the locked testbench, in ``func`` mode. Release 2.0 drew
+87.5 mW there (runs record Power of release 2.0), so 9.5 mW must be
+recovered. Every port, the outline, the pins and the cycle behaviour stay
+release 2.0's, so only registers that no port reads in the cycles concerned
+may stop loading.
+
+Half the power is in the flops' clock pins and the leaf buffers that drive
+them. A flop costs about 4.7 uW at 125 MHz even when its data holds, so the
+recovery stops the clock of register groups that are idle in most cycles. A
+register that loads only under a condition is gated by that condition, and a
+pipeline stage that may hold a stale value is gated only where no later stage
+reads it in those cycles. The condition and the reason are given for each gate
+below. Every gate is a ``cfr_clock_gate`` with ``scan_en`` at its test enable,
+so every gate is open in scan shift, and each enable is launched from
+registers (never from the composite input stage, since the gate's clock pin
+sits above the tree under it and is clocked earlier than its registers).
+
+Gates
+~~~~~
+
+An edge is named by the cycle before it. "Open at edge ``e``" means the gate's
+enable is high in the cycle that ends at ``e``, so its registers load at ``e``.
+
+====================  ==========================================  =====  ==================================================
+gate                  registers                                   flops  open at edge ``e`` exactly when
+====================  ==========================================  =====  ==================================================
+payload               packet port: ``staged_limits``, the three   595    the decoder takes a payload word at ``e`` (state
+(packet port)         shadow settings, ``hop_frequency``,                PAYLOAD and a word taken, which is never while a
+                      ``hop_weight``, ``proto_centre``,                  rebuild runs)
+                      ``proto_load_addr``, ``proto_load_data``
+settings pipe         peak detector: threshold, margin and        294    ``strobe`` is high before ``e`` or was high before
+(peak detector)       hold-off pipes, seven stages each                  any of the six edges before ``e``
+decision              scaler: ``wait_data``, ``wait_threshold``,  343    a valid peak stands before ``e`` in ``peak_valid``,
+(scaler)              ``ratio_product``, ``ratio_length``,               any ``wait_valid`` stage, ``ratio_valid`` or
+                      ``ratio_data``, ``factor``,                        ``factor_valid``
+                      ``factor_data``, ``coefficient``
+input k               reduction: ``input_i`` and ``input_q`` of   40     generator k's ``out_valid`` is high before ``e``
+(reduction, 8)        generator k                                 each   or was high before the edge before ``e``, and at
+                                                                         every edge while the reset is asserted and the
+                                                                         first edge after it
+read k                pulse buffer k's read register              32     generator k's ``read_valid`` is high before
+(pulse buffer, 8)                                                 each   ``e``, that is, the buffer was read at the edge
+                                                                         before ``e`` and its data is captured at ``e``
+====================  ==========================================  =====  ==================================================
+
+Why each group may hold:
+
+- Payload. The shadow settings, the hop set and ``proto_centre`` already load
+  only on payload words of their own packet, and hold otherwise.
+  ``staged_limits`` is read only at the settings packet's second payload word.
+  ``proto_load_addr`` and ``proto_load_data`` copied the index and the word in
+  every cycle, but the rebuild writes them to the prototype store only with
+  ``proto_load_en``, which rises exactly one edge after a prototype payload
+  word was taken, and the gate was open at that edge. Between packets the
+  store's address and data pins then show stale values while its enable is
+  low.
+- Settings pipe. Stage 0 loads only at a strobe and stage ``n`` copies stage
+  ``n-1``. Seven edges after a strobe every stage holds the same settings, so
+  a shift would copy equal values. The gate opens at the strobe's edge and for
+  the six edges after it, which moves the new settings through all seven
+  stages. ``live_pipe`` loads in every cycle and stays on the ungated clock.
+- Decision. The allocator reads ``coefficient`` only with
+  ``coefficient_valid``, and each stage's data is read by the next only with
+  that stage's valid. The gate is open whenever any stage holds a valid peak,
+  so the whole pipe moves as before and every valid peak's data moves with it.
+  Stages that hold no valid peak carry stale data, which no stage reads. The
+  valid flags themselves stay on the ungated clock.
+- Input k. Generator k's ``out_i`` and ``out_q`` are zero whenever its
+  ``out_valid`` is low. Once the input registers have loaded at the edge after
+  ``out_valid`` fell, they hold zero, which is what they would load. The
+  gate's second flag resets to one, so the registers load the generator's
+  reset zeros while the reset is asserted and after any start, which a
+  register without reset needs. The sums and the later stages load in every
+  cycle.
+- Read k. The generator issues a read at edge ``t`` (``read_en``), the buffer
+  reads at ``t + 1`` (``read_valid`` rises), and the read register captures
+  at ``t + 2``, where ``data_valid`` rises with it. The generator uses
+  ``read_data`` only in the cycle after that capture. The last tap's data
+  arrives after the generator has stopped issuing, which is why the gate
+  follows ``read_valid`` and not the generator's busy state. The delay line's
+  read register loads in every cycle and is not gated.
+
+The candidates left out are the peak detector's root stages and magnitudes
+(the local-maximum test reads both neighbours' magnitudes in every cycle, so
+the magnitude, candidate and earlier registers and everything before them load
+every cycle), the scaler's reciprocal stages (they start on every magnitude
+before the decision; a gate by a token of rising magnitudes is held in
+reserve), the delay line and the reduction's later stages (loaded every
+cycle), and finer gates in the rebuild engine (about 0.5 mW).
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The saving of each gate is the clock power of its flops and their share of
+the leaf buffers in the cycles that it is closed, from release 2.0's power
+report and open fractions on the workload (runs record Power of release 2.0).
+
+=====================  ==============  ============  ===========================
+gate                   open fraction   saving, mW    added cells
+=====================  ==============  ============  ===========================
+payload                1.5%            3.4           1 gate
+settings pipe          under 0.1%      1.9           1 gate, 6 flags, an OR
+decision               1.5%            3.0           1 gate, an OR of 7
+input, 8 gates         2% to 60%       1.7           8 gates, 8 flags, 8 ORs
+read, 8 gates          2% to 60%       1.4           8 gates
+gates and flags        always          -0.2
+total                                  11.2          19 gates, 14 flags
+=====================  ==============  ============  ===========================
+
+The expected figure is 87.5 - 11.2 = 76.3 mW, 1.7 mW inside the limit. The
+logic that stops switching under the closed gates (the coefficient's
+multipliers, the hop set's fan-out into the rebuild) is not counted, so the
+estimate leans to the safe side.
+
+Gates in the layout
+~~~~~~~~~~~~~~~~~~~
+
+Each gate is found by query after global placement (its gated clock net and
+the registers on it) and moved to the centre of its registers, then legalized.
+The tree builder then builds a subtree under each gate. The read gates thereby
+stand beside the read registers at their buffer's read pins, the input gates
+by the reduction at the band's centre, the payload gate in the packet port,
+the decision gate in the scaler and the settings gate in the detector. The
+gates add 19 cells and 14 flops, and no port, pin, outline or latency changes,
+so the abstract is expected to equal release 2.0's apart from antenna lines.
+Insertion, skew, port registers and the SRAM leads are held to the grade's
+limits as before, and measured by the project's clock insertion check.
+
+Scan shift keeps eight chains within one flop of each other. The 14 new flags
+join the chains where they lie.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's flow repaired hold at the SRAM inputs with 0.1 ns more than the
+specification's 0.05 ns, for the SRAMs' slew-dependent hold time, and 125 of
+its 193 hold cells sit there. With the SRAM clocks early, that margin is kept
+only where the SRAM inputs' hold at the fast corner, with sign-off's
+extraction, shows that it is needed (runs record Power recovery).
+
+Checks
+~~~~~~
+
+The locked testbench, and the comparison with release 2.0's RTL on a million
+edges with resets in mid-traffic, show that no port changes. A gate that
+stays open is invisible at the ports, so the open-cycle check simulates the
+workload and, for each gate, counts the edges at which the gate is open
+against the condition in the table above, computed from the named signals'
+history and not from the gate's enable. It passes only when the two agree at
+every edge, and it reports each gate's open fraction.
