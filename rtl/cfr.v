@@ -95,6 +95,7 @@ module cfr #(
     cfr_packet_port u_packet_port (
         .clk                  (clk),
         .rst_n                (rst_n_sync),
+        .scan_en              (scan_en),
         .pkt_tdata            (pkt_tdata),
         .pkt_tvalid           (pkt_tvalid),
         .pkt_tlast            (pkt_tlast),
@@ -176,6 +177,7 @@ module cfr #(
     cfr_peak_detector u_peak_detector (
         .clk              (clk),
         .rst_n            (rst_n_sync),
+        .scan_en          (scan_en),
         .sample_data      (cin_data_pin),
         .sample_taken     (sample_taken),
         .sample_live      (cin_accept),
@@ -196,6 +198,7 @@ module cfr #(
     cfr_scaler u_scaler (
         .clk               (clk),
         .rst_n             (rst_n_sync),
+        .scan_en           (scan_en),
         .magnitude         (magnitude),
         .peak_valid        (peak_valid),
         .peak_data         (peak_data),
@@ -234,6 +237,7 @@ module cfr #(
     // generators, each with its own pulse buffer
     wire [NUM_GEN*20-1:0] generator_i;
     wire [NUM_GEN*20-1:0] generator_q;
+    wire [NUM_GEN-1:0]    generator_valid;
 
     genvar k;
 
@@ -242,6 +246,7 @@ module cfr #(
             wire        read_en;
             wire [9:0]  read_addr;
             wire [31:0] read_data;
+            wire        read_valid;
 
             cfr_generator u_generator (
                 .clk               (clk),
@@ -255,19 +260,25 @@ module cfr #(
                 .read_en           (read_en),
                 .read_addr         (read_addr),
                 .read_data         (read_data),
+                .read_valid        (read_valid),
                 .out_i             (generator_i[k*20 +: 20]),
-                .out_q             (generator_q[k*20 +: 20])
+                .out_q             (generator_q[k*20 +: 20]),
+                .out_valid         (generator_valid[k])
             );
 
-            cfr_sram_2p u_pulse_buffer (
-                .clk        (clk),
-                .scan_mode  (scan_mode),
-                .write_en   (tap_write_en),
-                .write_addr (tap_write_addr),
-                .write_data (tap_write_data),
-                .read_en    (read_en),
-                .read_addr  (read_addr),
-                .read_data  (read_data)
+            cfr_sram_2p #(
+                .GATED_READ (1)
+            ) u_pulse_buffer (
+                .clk          (clk),
+                .scan_mode    (scan_mode),
+                .scan_en      (scan_en),
+                .read_capture (read_valid),
+                .write_en     (tap_write_en),
+                .write_addr   (tap_write_addr),
+                .write_data   (tap_write_data),
+                .read_en      (read_en),
+                .read_addr    (read_addr),
+                .read_data    (read_data)
             );
         end
     endgenerate
@@ -302,10 +313,12 @@ module cfr #(
     cfr_reduction #(
         .NUM_GEN (NUM_GEN)
     ) u_reduction (
-        .clk           (clk),
-        .rst_n         (rst_n_sync),
-        .generator_i   (generator_i),
-        .generator_q   (generator_q),
+        .clk             (clk),
+        .rst_n           (rst_n_sync),
+        .scan_en         (scan_en),
+        .generator_i     (generator_i),
+        .generator_q     (generator_q),
+        .generator_valid (generator_valid),
         .delayed_data  (delayed_data),
         .delayed_valid (delayed_valid),
         .delayed_live  (delayed_live),

@@ -61,14 +61,16 @@ module cfr_delay_line (
     end
 
     cfr_sram_2p u_sram (
-        .clk        (clk),
-        .scan_mode  (scan_mode),
-        .write_en   (write_en),
-        .write_addr (write_addr),
-        .write_data (write_data),
-        .read_en    (read_en),
-        .read_addr  (read_addr),
-        .read_data  (delayed_data)
+        .clk          (clk),
+        .scan_mode    (scan_mode),
+        .scan_en      (1'b0),
+        .read_capture (1'b1),
+        .write_en     (write_en),
+        .write_addr   (write_addr),
+        .write_data   (write_data),
+        .read_en      (read_en),
+        .read_addr    (read_addr),
+        .read_data    (delayed_data)
     );
 
     reg [VALID_STAGES-1:0] valid_shift;

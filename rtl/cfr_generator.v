@@ -10,8 +10,10 @@ module cfr_generator (
     output reg         read_en,
     output wire [9:0]  read_addr,
     input  wire [31:0] read_data,
+    output reg         read_valid,
     output reg  [19:0] out_i,
-    output reg  [19:0] out_q
+    output reg  [19:0] out_q,
+    output reg         out_valid
 );
 
     // tap addresses run from 0 to 511 and back to 0, conjugated on the way down
@@ -22,7 +24,6 @@ module cfr_generator (
     wire              last_tap;
     wire              gate_enable;
     wire              gated_clk;
-    reg               read_valid;
     reg               read_conjugate;
     reg        [31:0] read_coefficient;
     reg               data_valid;
@@ -34,7 +35,6 @@ module cfr_generator (
     reg signed [31:0] product_qq;
     reg signed [31:0] product_iq;
     reg signed [31:0] product_qi;
-    reg               out_valid;
 
     assign last_tap = descending && (address == 9'd0);
 

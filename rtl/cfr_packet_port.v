@@ -1,6 +1,7 @@
 module cfr_packet_port (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire [31:0]  pkt_tdata,
     input  wire         pkt_tvalid,
@@ -150,6 +151,16 @@ module cfr_packet_port (
     wire        hop_zero = hop_passed && stat_proto_loaded && !(weight_nonzero && centre_positive);
     wire        hop_accepted = hop_passed && stat_proto_loaded && weight_nonzero && centre_positive;
 
+    // settings, hop set and prototype loads, clocked only while a payload word is taken
+    wire payload_clk;
+
+    cfr_clock_gate u_payload_gate (
+        .clk       (clk),
+        .enable    (in_payload),
+        .scan_en   (scan_en),
+        .gated_clk (payload_clk)
+    );
+
     // the rebuild registers the request and needs it one cycle early for stat_armed
     assign hop_request = hop_accepted;
 
@@ -179,13 +190,13 @@ module cfr_packet_port (
     end
 
     // settings
-    always @(posedge clk) begin
+    always @(posedge payload_clk) begin
         if (in_payload && (kind == TYPE_SETTINGS) && (index == 9'd0)) begin
             staged_limits <= word;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge payload_clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow_threshold <= 16'hFFFF;
             shadow_margin <= 16'd0;
@@ -205,7 +216,7 @@ module cfr_packet_port (
             localparam [8:0] FREQUENCY_INDEX = 2 * carrier;
             localparam [8:0] WEIGHT_INDEX = 2 * carrier + 1;
 
-            always @(posedge clk) begin
+            always @(posedge payload_clk) begin
                 if (hop_word && (index == FREQUENCY_INDEX)) begin
                     hop_frequency[carrier*24 +: 24] <= word[23:0];
                 end
@@ -227,7 +238,8 @@ module cfr_packet_port (
     end
 
     // prototype store writes
-    always @(posedge clk) begin
+    // address and data are written to the store only with proto_load_en, one edge after a payload word
+    always @(posedge payload_clk) begin
         proto_load_addr <= index;
         proto_load_data <= word[15:0];
         if (prototype_word && (index == 9'd511)) begin

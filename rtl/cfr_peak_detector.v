@@ -1,6 +1,7 @@
 module cfr_peak_detector (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [31:0] sample_data,
     input  wire        sample_taken,
     input  wire        sample_live,
@@ -67,13 +68,32 @@ module cfr_peak_detector (
     reg [SETTINGS_STAGES-1:0] live_pipe;
     integer    stage;
 
+    // the pipes are clocked from a strobe until the new settings reach the last stage, and hold equal
+    // values in between
+    reg  [SETTINGS_STAGES-2:0] strobe_seen;
+    wire                       settings_clk;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            strobe_seen <= {(SETTINGS_STAGES-1){1'b0}};
+        end else begin
+            strobe_seen <= {strobe_seen[SETTINGS_STAGES-3:0], strobe};
+        end
+    end
+
+    cfr_clock_gate u_settings_gate (
+        .clk       (clk),
+        .enable    (strobe | (|strobe_seen)),
+        .scan_en   (scan_en),
+        .gated_clk (settings_clk)
+    );
+
+    always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (stage = 0; stage < SETTINGS_STAGES; stage = stage + 1) begin
                 threshold_pipe[stage] <= 16'hffff;
                 margin_pipe[stage] <= 16'd0;
                 holdoff_pipe[stage] <= 10'd0;
-                live_pipe[stage] <= 1'b0;
             end
         end else begin
             if (strobe) begin
@@ -81,13 +101,19 @@ module cfr_peak_detector (
                 margin_pipe[0] <= shadow_margin;
                 holdoff_pipe[0] <= shadow_holdoff;
             end
-            live_pipe[0] <= sample_live;
             for (stage = 1; stage < SETTINGS_STAGES; stage = stage + 1) begin
                 threshold_pipe[stage] <= threshold_pipe[stage-1];
                 margin_pipe[stage] <= margin_pipe[stage-1];
                 holdoff_pipe[stage] <= holdoff_pipe[stage-1];
-                live_pipe[stage] <= live_pipe[stage-1];
             end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live_pipe <= {SETTINGS_STAGES{1'b0}};
+        end else begin
+            live_pipe <= {live_pipe[SETTINGS_STAGES-2:0], sample_live};
         end
     end
 

@@ -3,8 +3,10 @@ module cfr_reduction #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  scan_en,
     input  wire [NUM_GEN*20-1:0] generator_i,
     input  wire [NUM_GEN*20-1:0] generator_q,
+    input  wire [NUM_GEN-1:0]    generator_valid,
     input  wire [31:0]           delayed_data,
     input  wire                  delayed_valid,
     input  wire                  delayed_live,
@@ -37,10 +39,39 @@ module cfr_reduction #(
     reg                  input_live;
 
     always @(posedge clk) begin
-        input_i <= generator_i;
-        input_q <= generator_q;
         input_data <= delayed_data;
     end
+
+    // A generator's output is zero while its valid is low, so its input registers are clocked only from its
+    // valid to the edge after it falls. The flag resets to one so that they also load zero during a reset.
+    genvar k;
+
+    generate
+        for (k = 0; k < NUM_GEN; k = k + 1) begin : g_input
+            reg  input_loaded;
+            wire input_clk;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    input_loaded <= 1'b1;
+                end else begin
+                    input_loaded <= generator_valid[k];
+                end
+            end
+
+            cfr_clock_gate u_input_gate (
+                .clk       (clk),
+                .enable    (generator_valid[k] | input_loaded),
+                .scan_en   (scan_en),
+                .gated_clk (input_clk)
+            );
+
+            always @(posedge input_clk) begin
+                input_i[k*20 +: 20] <= generator_i[k*20 +: 20];
+                input_q[k*20 +: 20] <= generator_q[k*20 +: 20];
+            end
+        end
+    endgenerate
 
     // two partial sums
     reg signed [23:0] lower_sum_i;

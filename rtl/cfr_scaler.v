@@ -1,6 +1,7 @@
 module cfr_scaler (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [15:0] magnitude,
     input  wire        peak_valid,
     input  wire [31:0] peak_data,
@@ -143,7 +144,20 @@ module cfr_scaler (
         end
     end
 
-    always @(posedge clk) begin
+    // data stages from the wait to the coefficient, clocked while any stage holds a valid peak; stages without
+    // one carry stale data that no valid reads
+    reg  ratio_valid;
+    reg  factor_valid;
+    wire decision_clk;
+
+    cfr_clock_gate u_decision_gate (
+        .clk       (clk),
+        .enable    (peak_valid | (|wait_valid) | ratio_valid | factor_valid),
+        .scan_en   (scan_en),
+        .gated_clk (decision_clk)
+    );
+
+    always @(posedge decision_clk) begin
         wait_data[0] <= peak_data;
         wait_threshold[0] <= peak_threshold;
         for (index = 1; index < WAIT_STAGES; index = index + 1) begin
@@ -153,7 +167,6 @@ module cfr_scaler (
     end
 
     // threshold over magnitude
-    reg        ratio_valid;
     reg        ratio_half;
     reg        ratio_ready;
     reg [32:0] ratio_product;
@@ -172,14 +185,13 @@ module cfr_scaler (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge decision_clk) begin
         ratio_product <= wait_threshold[WAIT_STAGES-1] * reciprocal + ({32'd0, 1'b1} << (length[5] - 5'd1));
         ratio_length <= length[5];
         ratio_data <= wait_data[WAIT_STAGES-1];
     end
 
     // one less the ratio
-    reg        factor_valid;
     reg        factor_half;
     reg        factor_ready;
     reg [16:0] factor;
@@ -201,7 +213,7 @@ module cfr_scaler (
     end
 
     // the threshold lies below the magnitude, so the ratio never passes 2^16 and the factor never goes below zero
-    always @(posedge clk) begin
+    always @(posedge decision_clk) begin
         factor <= 17'h10000 - ratio[16:0];
         factor_data <= ratio_data;
     end
@@ -232,7 +244,7 @@ module cfr_scaler (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge decision_clk) begin
         coefficient <= {product_q[31:16], product_i[31:16]};
     end
 

@@ -1,6 +1,10 @@
-module cfr_sram_2p (
+module cfr_sram_2p #(
+    parameter GATED_READ = 0
+) (
     input  wire        clk,
     input  wire        scan_mode,
+    input  wire        scan_en,
+    input  wire        read_capture,
     input  wire        write_en,
     input  wire [9:0]  write_addr,
     input  wire [31:0] write_data,
@@ -55,8 +59,23 @@ module cfr_sram_2p (
         .B_BIST_BM   (32'd0)
     );
 
-    // read register at the macro's pins
-    always @(posedge clk) begin
+    // read register at the macro's pins, clocked only at the edge after a read where the reader asks for it
+    wire read_clk;
+
+    generate
+        if (GATED_READ) begin : g_read_gate
+            cfr_clock_gate u_read_gate (
+                .clk       (clk),
+                .enable    (read_capture),
+                .scan_en   (scan_en),
+                .gated_clk (read_clk)
+            );
+        end else begin : g_read_clock
+            assign read_clk = clk;
+        end
+    endgenerate
+
+    always @(posedge read_clk) begin
         read_data <= macro_dout;
     end
 
