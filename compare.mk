@@ -1,7 +1,7 @@
 include tools/compare.mk
 
 COMPARE_DIR := build/compare
-COMPARE_COMMIT := c6a721f
+COMPARE_COMMIT := 2398611
 COMPARE_CYCLES ?= 1000000
 COMPARE_FAIL_CYCLES ?= 300000
 COMPARE_SEED ?= 1
@@ -11,19 +11,17 @@ COMPARE_BAD := tests/cases/compare_delayed_output.patch
 
 .PHONY: compare-release compare-release-fails
 
-# $(call compare_source,folder): release 1.1's RTL from its commit with its patch applied, each module renamed with
-# the prefix release_ so that it can sit beside rtl/ in one simulation
+# $(call compare_source,folder): release 2.0's RTL from its commit, each module renamed with the prefix release_ so
+# that it can sit beside rtl/ in one simulation
 define compare_source
 	@rm -rf $(1)
 	@mkdir -p $(1)/commit
 	@if ! git cat-file -e $(COMPARE_COMMIT)^{commit} 2>/dev/null || \
-		! git archive -o $(1)/commit.tar $(COMPARE_COMMIT) rtl eco/rtl.patch 2>/dev/null; then \
-		echo "compare-release: FAIL (release 1.1's commit $(COMPARE_COMMIT) cannot be read from this checkout;" \
+		! git archive -o $(1)/commit.tar $(COMPARE_COMMIT) rtl 2>/dev/null; then \
+		echo "compare-release: FAIL (release 2.0's commit $(COMPARE_COMMIT) cannot be read from this checkout;" \
 			"a shallow clone must be deepened first)"; exit 1; \
 	fi
 	@tar -x -f $(1)/commit.tar -C $(1)/commit
-	@patch -s -p1 -d $(1)/commit < $(1)/commit/eco/rtl.patch || \
-		{ echo "compare-release: FAIL (eco/rtl.patch of $(COMPARE_COMMIT) does not apply to its rtl/)"; exit 1; }
 	@names=$$(sed -n -E 's/^\s*module\s+(\w+).*/\1/p' $(1)/commit/rtl/*.v | paste -s -d '|'); \
 	for file in $(1)/commit/rtl/*.v; do \
 		sed -E "s/\b($$names)\b/release_\1/g" $$file > $(1)/release_$$(basename $$file); \
@@ -45,7 +43,7 @@ define compare_run
 	fi
 endef
 
-# every output port of rtl/ against release 1.1, edge by edge, on random traffic
+# every output port of rtl/ against release 2.0, edge by edge, on random traffic
 compare-release:
 	$(call compare_source,$(COMPARE_DIR)/pass)
 	$(call compare_run,$(COMPARE_DIR)/pass,$(RTL),$(COMPARE_CYCLES))

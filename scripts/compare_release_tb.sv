@@ -46,7 +46,7 @@ module compare_release_tb;
     wire  [6:0]            current_stat_flags;
     wire  [7:0]            current_scan_out;
 
-    // outputs of release 1.1
+    // outputs of release 2.0
     wire                   released_cin_tready;
     wire  [31:0]           released_cout_tdata;
     wire                   released_cout_tvalid;
@@ -405,7 +405,7 @@ module compare_release_tb;
         return {16'(below(2 * noise_level + 1) - noise_level), 16'(below(2 * noise_level + 1) - noise_level)};
     endfunction
 
-    // inputs for the coming edge, from release 1.1's registered outputs as they stand after the last edge
+    // inputs for the coming edge, from release 2.0's registered outputs as they stand after the last edge
     function automatic void drive();
         int length;
         logic armed_first;
@@ -521,14 +521,14 @@ module compare_release_tb;
                 mismatches[p]++;
                 total_mismatches++;
                 if (total_mismatches <= MAX_REPORTS)
-                    $display("compare-release: mismatch at edge %0d on %s: working RTL %s, release 1.1 %s", edge_index,
+                    $display("compare-release: mismatch at edge %0d on %s: working RTL %s, release 2.0 %s", edge_index,
                              port_name[p], show(current_value[p], port_width[p]),
                              show(released_value[p], port_width[p]));
             end
         end
     endfunction
 
-    // activity, read from release 1.1's ports as sampled at the edge
+    // activity, read from release 2.0's ports as sampled at the edge
     function automatic void count_activity();
         int busy_count;
         logic swap;
