@@ -46,7 +46,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/stamps/floorplan
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 # global placement, scan stitch and electrical repair
-GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(SDC) flow/settings.tcl flow/global_place.tcl flow/transport_stages.tcl \
+GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(SDC) flow/settings.tcl flow/global_place.tcl flow/transport_stages.tcl flow/clock_gates.tcl \
 	flow/scan_stitch.tcl flow/timing_reports.tcl
 $(FLOW_DIR)/stamps/global_place: FORCE $(FLOW_DIR)/floorplan.odb | $(FLOW_DIR)/stamps
 	$(call stamp,$(TOOL_VERSIONS),$(GLOBAL_PLACE_INPUTS))

@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # timing driven at the functional clock from the start
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 source flow/transport_stages.tcl
+source flow/clock_gates.tcl
 
 source flow/scan_stitch.tcl
 
