@@ -14,7 +14,7 @@ steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
     steps=(model-test model-test-fails cases-current reset-x reset-x-fails function place early check-floorplan
         check-floorplan-fails gds check-final feed-points-current clock-insertion clock-insertion-fails gds-layers gds-layers-fails views views-fails chip-views chip-views-fails layout-signoff equiv equiv-fails scan-shift scan-shift-fails
-        gating-mutants compare-release compare-release-fails)
+        gating-mutants compare-release compare-release-fails gate-open gate-open-fails)
 fi
 
 for step in "${steps[@]}"; do
