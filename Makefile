@@ -195,3 +195,5 @@ include chip_views.mk
 include records.mk
 include gating_tests.mk
 include compare.mk
+include gates.mk
+include power.mk
