@@ -804,7 +804,9 @@ the views times the block the same way.
 Cells, utilization and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade adds no register. Synthesis for 8.0 ns gives more speed to the
+The grade adds no register of its own. The power plan later adds 14 flags
+and 19 clock gates (Power at 125 MHz), well under a tenth of a point of
+utilization. Synthesis for 8.0 ns gives more speed to the
 logic than it did for 8.928 ns, and the SRAM clock branches add a few cells
 (runs record Measurement at 8.0 ns, and the grade's runs records for the
 counts). The outline governs, so the starting utilization is what the grade's
@@ -894,9 +896,9 @@ Why each group may hold:
 - Input k. Generator k's ``out_i`` and ``out_q`` are zero whenever its
   ``out_valid`` is low. Once the input registers have loaded at the edge after
   ``out_valid`` fell, they hold zero, which is what they would load. The
-  gate's second flag resets to one, so the registers load the generator's
-  reset zeros while the reset is asserted and after any start, which a
-  register without reset needs. The sums and the later stages load in every
+  gate's flag resets to one, so the gate is open at every edge of a reset and
+  at the first edge after it, and the registers, which have no reset of their
+  own, load the generator's reset zeros. The sums and the later stages load in every
   cycle.
 - Read k. The generator issues a read at edge ``t`` (``read_en``), the buffer
   reads at ``t + 1`` (``read_valid`` rises), and the read register captures
@@ -917,9 +919,13 @@ cycle), and finer gates in the rebuild engine (about 0.5 mW).
 Expected saving
 ~~~~~~~~~~~~~~~
 
-The saving of each gate is the clock power of its flops and their share of
-the leaf buffers in the cycles that it is closed, from release 2.0's power
-report and open fractions on the workload (runs record Power of release 2.0).
+The saving of each gate is the power of its flops and their share of the
+leaf buffers in the cycles that it is closed. The groups' power is summed by
+instance from release 2.0's power report (runs record Power of release 2.0:
+payload 3.60 mW, settings pipe 1.90, decision 3.10, input 2.31 and read
+2.00 mW, flops and leaf buffers together, about 6 to 8 uW a flop), and the
+open fractions are the workload's. This is more than the 4.7 uW of a flop's
+clock pin alone (DR-42).
 
 =====================  ==============  ============  ===========================
 gate                   open fraction   saving, mW    added cells
