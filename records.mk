@@ -57,3 +57,31 @@ worst-paths-fails:
 		cat $$log; \
 		echo "worst-paths-fails: FAIL (exit $$status where a refusal of the routed driver was due, see $$log)"; exit 1; \
 	fi
+
+# hold at the SRAM inputs at the fast corner, the repair's estimate at global route against sign-off's extraction of
+# the routed layout, for the margin of the hold repair there
+SRAM_HOLD_DIR := build/sram_hold
+SRAM_HOLD_SIGNOFF ?= build/signoff/cfr125
+SRAM_HOLD_LIBERTY := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib)
+
+.PHONY: sram-input-hold
+
+# $(call sram_hold_session,name,layout,spef)
+define sram_hold_session
+	@SRAM_HOLD_LAYOUT=$(2) SRAM_HOLD_SPEF=$(3) SRAM_HOLD_MODE=func SRAM_HOLD_TABLE=$(SRAM_HOLD_DIR)/$(1).tsv \
+		$(call layout,scripts/sram_input_hold.tcl,$(SRAM_HOLD_DIR)/$(1).log) || { \
+		tail -5 $(SRAM_HOLD_DIR)/$(1).log; echo "sram-input-hold: FAIL (see $(SRAM_HOLD_DIR)/$(1).log)"; exit 1; }
+endef
+
+sram-input-hold: LAYOUT_THREADS := 4
+sram-input-hold:
+	@for file in $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/final.odb $(SRAM_HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef; do \
+		test -f $$file || { echo "sram-input-hold: FAIL (no $$file)"; exit 1; }; \
+	done
+	@test -n "$(SRAM_HOLD_LIBERTY)" || { echo "sram-input-hold: FAIL (no SRAM Liberty at the fast corner)"; exit 1; }
+	@mkdir -p $(SRAM_HOLD_DIR)
+	$(call sram_hold_session,estimate,$(FLOW_DIR)/global_route.odb,)
+	$(call sram_hold_session,extracted,$(FLOW_DIR)/final.odb,$(SRAM_HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef)
+	$(PYTHON) scripts/sram_input_hold.py --estimate $(SRAM_HOLD_DIR)/estimate.tsv \
+		--extracted $(SRAM_HOLD_DIR)/extracted.tsv --liberty $(SRAM_HOLD_LIBERTY) --pins $(SRAM_HOLD_DIR)/pins.tsv
