@@ -91,9 +91,11 @@ set sram_branch_drivers {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
 set sram_lead_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # hold repair: delay cells, the specification's uncertainty, and more at the SRAM inputs only
+# The margin is the most by which the global route estimate overstates an SRAM input's hold slack, beyond the
+# slack it has without hold cells, against sign-off's fast extraction (0.046 ns on release 2.0's layout).
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_uncertainty 0.05
-set hold_margin 0.1
+set hold_margin 0.05
 
 # routing stages
 set route_adjustment 0.3

@@ -134,9 +134,9 @@ proc sram_clock_leads {corner} {
     return $lines
 }
 
-# Hold repair with delay cells, to the specification's uncertainty alone except at the SRAM inputs. The SRAMs' hold
-# time at the fast corner falls from 0.40 to 0.10 ns as the data slew rises, so the extracted slew decides it and
-# each SRAM clock pin keeps hold_margin more uncertainty while the repair runs.
+# Hold repair with delay cells, to the specification's uncertainty alone except at the SRAM inputs. There the
+# estimate puts more wire delay on the data than sign-off's extraction does, and the SRAMs' hold time rises as the
+# data slew falls, so each SRAM clock pin keeps hold_margin more uncertainty while the repair runs.
 proc repair_hold {} {
     global hold_cells hold_uncertainty hold_margin
     set sram_clock_pins {}
