@@ -48,7 +48,8 @@
       "+test=numerics",
       "+test=generators",
       "+test=detection",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=settings_pipe"
     ],
     "timescale": "1ns/1ps"
   },
