@@ -196,4 +196,5 @@ include records.mk
 include gating_tests.mk
 include compare.mk
 include gates.mk
+include mutants.mk
 include power.mk

@@ -11,15 +11,18 @@ failed=0
 failed_steps=()
 
 steps=("$@")
+background=()
 if [ ${#steps[@]} -eq 0 ]; then
-    steps=(model-test model-test-fails cases-current reset-x reset-x-fails function place early check-floorplan
+    # sign-off's function checks read the sources alone and start no flow stage, so they run beside the rest
+    background=(function)
+    steps=(model-test model-test-fails cases-current reset-x reset-x-fails place early check-floorplan
         check-floorplan-fails gds check-final feed-points-current clock-insertion clock-insertion-fails gds-layers gds-layers-fails views views-fails chip-views chip-views-fails layout-signoff equiv equiv-fails scan-shift scan-shift-fails
-        gating-mutants compare-release compare-release-fails gate-open gate-open-fails)
+        gating-mutants compare-release compare-release-fails gate-open gate-open-fails settings-mutants settings-mutants-fails)
 fi
 
-for step in "${steps[@]}"; do
-    start=$(date +%s)
-    if make --no-print-directory "$step" > "$logs/$step.log" 2>&1; then
+report() {
+    local step=$1 status=$2 seconds=$3 where=${4:-} result
+    if [ "$status" -eq 0 ]; then
         result=PASS
         passed=$((passed + 1))
     else
@@ -27,10 +30,29 @@ for step in "${steps[@]}"; do
         failed=$((failed + 1))
         failed_steps+=("$step")
     fi
-    echo "$result $step ($(( $(date +%s) - start )) s, log $logs/$step.log)"
+    echo "$result $step ($seconds s$where, log $logs/$step.log)"
     if [ "$result" = FAIL ]; then
         tail -n 25 "$logs/$step.log" | sed 's/^/    /'
     fi
+}
+
+declare -A background_pid background_start
+for step in "${background[@]}"; do
+    background_start[$step]=$(date +%s)
+    make --no-print-directory "$step" > "$logs/$step.log" 2>&1 &
+    background_pid[$step]=$!
+done
+
+for step in "${steps[@]}"; do
+    start=$(date +%s)
+    make --no-print-directory "$step" > "$logs/$step.log" 2>&1
+    report "$step" $? $(( $(date +%s) - start ))
+done
+
+for step in "${background[@]}"; do
+    wait "${background_pid[$step]}"
+    status=$?
+    report "$step" $status $(( $(date +%s) - background_start[$step] )) " beside the other steps"
 done
 
 if [ $failed -ne 0 ]; then
