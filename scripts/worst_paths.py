@@ -281,7 +281,13 @@ def setup_paragraph(groups, period):
         f"{int(worst['longest_hop_fanout'])}, follows a driver that takes {worst['longest_hop_driver_ns']:.3f} ns, "
         f"and no net on it drives more than {int(worst['max_fanout'])} loads."
     )
-    if cell_share >= 0.8 and worst["longest_hop_um"] < 400:
+    if start_delay != "-" and start_delay >= 0.5 * from_clock:
+        text.append(
+            f"Most of the delay is the start's own clock to output ({start_delay:.3f} ns), which is a macro's "
+            "read and no change of the logic or the wires shortens. Only an earlier clock at the macro, within "
+            "its lead window, gives the path more time."
+        )
+    elif cell_share >= 0.8 and worst["longest_hop_um"] < 400:
         text.append(
             "The delay is logic depth, not distance, so a faster clock needs the logic between these two "
             "registers cut by a further register stage or built with fewer levels. Moving cells or "
