@@ -507,3 +507,195 @@ measured, all positive over the window); fast-corner hold at the read
 registers (above +1.9 ns) and at the SRAM inputs; the port budget arithmetic;
 clock insertion under 3.0 ns; hold on the scan links; scan shift on eight
 chains at 25 MHz; and the reset inside the block in both modes.
+
+Power plan review
+-----------------
+
+A review of the power plan of the 125 MHz grade (specification, Power at
+125 MHz) added DR-42 onward. The plan was worked through from the requirements
+and the specification, with the RTL read only to settle a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 14 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - DR-42
+     - The saving table cannot be reached with the plan's own 4.7 uW for the
+       clock of a flop. Its rows imply 5.8 uW for each closed flop of the
+       payload gate (3.4 mW over 595 flops closed at 98.5% of edges), 6.5 uW
+       for the settings pipe and 8.9 uW for the decision gate, and 5.3 and
+       5.5 uW for the input and read gates even if those were closed at
+       every edge. At 4.7 uW the five groups save at most 2.75 + 1.38 +
+       1.59 + 1.50 + 1.20 = 8.4 mW, less 0.2 mW for the gates and flags,
+       so the workload would read at least 79.3 mW against the limit of
+       78.0 mW. The uncounted margin is also smaller than stated, because
+       the hop set registers already held between their own payload words
+       in release 2.0 and the gate stops no switching behind them.
+     - serious
+     - Take each group's saving from release 2.0's power report by instance
+       (the clock pins of the gated flops, the leaf buffers that move under
+       the gate and, for the decision stages, the data switching that
+       stops), and state the figure used per flop. Read the power of the
+       gated synthesized netlist on the workload before layout. The reserves
+       named in the plan give at most about 1.8 mW (the reciprocal's 269
+       flops at 4.7 uW and the rebuild's 0.5 mW), so a shortfall must be
+       known before the layout is built on the plan.
+     - power of the gated netlist on the whole workload at the typical
+       corner, by group, against 78.0 mW
+     - adopted in the specification (Power at 125 MHz, Expected saving):
+       the groups' power is taken from release 2.0's report by instance,
+       6 to 8 uW a flop with its leaf buffers. Measured on the first gated
+       layout: 74.168 mW, 13.3 mW below release 2.0 (runs record Power
+       recovery)
+   * - DR-43
+     - The open-cycle check computes each gate's condition from the same
+       signals that its enable is built from (a word taken in state
+       PAYLOAD, the strobe and its six delays, the seven valid flags,
+       ``read_valid``, ``out_valid`` and its delay). It catches a gate held
+       open at any edge outside the condition, but a condition that is
+       wrong in the table passes in the RTL and in the check alike. Whether
+       each condition is enough then rests on the port comparison, whose
+       workload and million random edges seldom reach the narrow cases: two
+       strobes a few edges apart with a settings packet between them, a
+       reset that leaves a generator idle for long after it, or a word
+       taken from the skid register in the first cycle after a rebuild.
+     - minor
+     - Keep an ungated shadow copy of every gated register in the
+       simulation, and at each edge where a reader uses the register assert
+       that the two copies agree. The settings pipes' last stage and the
+       reduction inputs are read at every edge, and the other groups under
+       their reader's condition (the next stage's valid, ``proto_load_en``
+       for the store's address and data). Keep the count of open edges
+       against the table, run the check on the workload and on every
+       directed run of the locked bench, and show it failing on a mutant
+       that narrows each condition.
+     - open-cycle check with shadow registers on every bench run and on the
+       narrowing mutants
+     - not adopted: the shadow copies were not built. The conditions'
+       sufficiency rests on the locked bench's nine runs, the directed
+       ``settings_pipe`` run (strobes three edges apart) and the comparison
+       with release 2.0 on a million edges with 71 resets. Listed as open in
+       the README
+   * - DR-44
+     - A mutant that only widens an enable, such as the decision gate's
+       enable tied to one or a read gate enabled by ``read_en`` as well as
+       ``read_valid``, changes nothing at the ports. The locked bench cannot
+       kill it, and sign-off's mutant run counts it as a survivor. The plan
+       does not say how these mutants are treated.
+     - minor
+     - Give the widening mutants as equivalent at the ports, with that
+       reason, and kill each in the open-cycle check, which is seen to fail
+       on it.
+     - sign-off's mutant report, open-cycle check on the widening mutants
+     - adopted: the open-cycle check fails on the decision gate held open
+       (``make gate-open-fails``). Sign-off's draw holds no widening mutant.
+       Its survivors 6 and 21 on the settings pipes are caught by the new
+       ``settings_pipe`` run, and mutant 94 (an input gate's flag never
+       reset) was replaced as equivalent from a start of zeros, since the
+       flag's reset matters only to registers that start unknown
+   * - DR-45
+     - The power limit is read with the workload's activity, but the plan
+       does not say how that activity reaches the registers under a gate.
+       After the tree is built each gated clock is a set of buffered nets
+       that the RTL simulation does not name. A power analysis that gives
+       every pin of the clock network the clock's own activity reports the
+       1,808 gated registers as clocked at every edge, so working gates
+       show no saving and a gate held open in the netlist is not seen
+       either.
+     - minor
+     - Annotate each gate's output (or its enable) from the simulation and
+       propagate that activity through its subtree. The runs record gives
+       each gated group's clock power in release 2.0 and after, and one run
+       with the new enables forced high shows the difference.
+     - power by group at the typical corner, gates working and forced open
+     - no change needed: sign-off's power check simulates the final
+       netlist, so every gated clock net carries its own activity; the power
+       record gives each group before and after (reduction inputs 0 to 7 and
+       read registers fall with their open fractions)
+   * - DR-46
+     - The plan notes that a gate's clock pin is clocked earlier than its
+       registers, but gives neither the amount nor the latency to which the
+       1,808 gated registers are balanced. Built as an ordinary sink, a
+       gate's clock pin meets the tree's common latency and its registers
+       arrive later by the gate's delay and the subtree under it, while the
+       last register skew in these records is 0.527 ns of the 0.6 ns limit
+       (DR-18). The read registers move with their gate, so each SRAM's lead
+       of 0.80 to 0.95 ns grows by the same amount unless the SRAM clock
+       points are chosen after the gated subtrees are built.
+     - minor
+     - Give each gate's clock pin the tree's sink latency less the insertion
+       of its own subtree, so that its registers land with their
+       neighbours. Choose the SRAM clock points after the gated subtrees
+       exist, and have the clock insertion check list the arrival of each
+       gate's registers.
+     - clock insertion check on the routed layout (insertion, register
+       skew, port registers, leads)
+     - checked on the routed layout: register skew 0.144 ns (limit
+       0.6), insertion 1.173 to 2.439 ns, SRAM leads 0.887 to 0.930 ns; the
+       gates are placed at their registers' centre and the tree builder
+       balances the gated subtrees with the rest
+   * - DR-47
+     - Release 2.0 already clocked the SRAMs early and still placed 125 of
+       its 193 hold cells at the SRAM inputs to meet 0.15 ns, so the early
+       clocks are no reason to drop that margin. "Kept only where it is
+       needed" sets no threshold. Read against sign-off's 0.05 ns, it
+       removes the cells on every SRAM input that reads 0.05 to 0.15 ns with
+       extraction, which is the whole margin that was set for the SRAMs'
+       slew-dependent hold time, and the saving table counts nothing for it.
+     - minor
+     - Keep 0.15 ns at every SRAM input, or state the margin that stays and
+       the power that the removed cells save.
+     - fast-corner hold at every SRAM input in sign-off, reported against
+       0.15 ns, and the hold-cell count in the runs record
+     - adopted: the margin is set from the SRAM inputs' hold at the
+       fast corner with sign-off's extraction, 0.05 ns for the 0.046 ns that
+       release 2.0's layout shows (runs record Power recovery); SRAM input
+       hold cells 125 to 91, sign-off hold at the fast corner +0.076 ns
+   * - DR-48
+     - The specification (125 MHz grade, Cells, utilization and hold) still
+       says that the grade adds no register, and DR-40 is closed on that,
+       while the power plan adds 14 flags, 19 gates and their ORs. The
+       reason given for the input gates says that the flag makes the
+       registers load zeros "after any start", but a start opens nothing
+       through the flag, which opens the gate at every edge of a reset and
+       at the first edge after it.
+     - minor
+     - Count the new cells in Cells, utilization and hold (well under a
+       tenth of a point of utilization), and give the flag's edges as they
+       are.
+     - floorplan check (56% with one point either side), placed cell count
+     - adopted in the specification (Cells, utilization and hold; Gates)
+
+The power-plan cases that the review worked through and found sound are
+these. A gate that closes with a sample still in its pipe loses nothing: the
+payload registers load only on their own words, the settings stages are all
+equal seven edges after the last strobe, the decision stages move whenever
+any of the seven valid flags is set, an input register holds the zero that
+it would load from the edge after ``out_valid`` falls, and a read register
+follows ``read_valid``, so the last tap is captured after the generator stops
+issuing. A peak in the first cycle after the decision gate opens moves,
+because the enable is an OR of registered valid flags, and the scaler uses
+the ``T_e`` captured with the peak while the compare reads the last settings
+stage. A packet or hop set during a rebuild waits as before, since a word is
+taken only outside a rebuild and the skid register stays on the ungated
+clock. A strobe in the cycle in which the settings gate would close, or two
+strobes a few edges apart, are covered because the strobe's own cycle is in
+the enable and the window runs seven edges from the later strobe. A reset in
+mid-traffic is safe, because the settings pipes, the shadow settings and
+every valid flag reset without a clock edge, registers without reset are
+read only under a valid or after their own packet has rewritten them, and
+the input flag resets to one, so the input registers load the generators'
+reset zeros within the four-cycle minimum reset. Scan shift opens every gate
+through ``scan_en``, capture follows enables that come from scan flops, and
+the 14 flags are stitched by location with every other flop. Every enable is
+launched from registers. The longest run about 1.5 mm (the strobe from the
+packet port to the detector, and ``read_valid`` and ``out_valid`` from a
+generator placed far from its buffer or from the reduction) and keep more
+than 4 ns by estimate after the gate's early clock, which in turn adds to
+their hold slack at the fast corner.
