@@ -1,6 +1,77 @@
 Almada-CFR release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with less power: 74.1 mW on the workload at the
+typical corner at 125 MHz, against 87.5 mW, inside the 112 MHz grade's
+78.2 mW. Nothing changes at the ports. Every port behaves as in release 2.0 in
+every cycle, and the outline, pins and supply straps are release 2.0's, so
+the block drops into the chip where release 2.0 sits.
+
+Inside, 19 clock gates stop the registers that are idle in most cycles (the
+specification, Power at 125 MHz), and each gate stands at the centre of its
+registers with a subtree of its own. The hold repair at the SRAM inputs keeps
+0.05 ns of margin instead of 0.1 ns.
+
+Release 2.1 is being signed off from a clean checkout of this tree (runs record Release 2.1).
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the views to ``build/views/``:
+
+================  =============  ================================================================
+file              bytes          SHA-256
+================  =============  ================================================================
+``cfr.lef``              89,365  fd16d752ec7a7d1a76ea895cbba8705ee0ad4ea4a398d18d32802c9172c00a87
+``cfr_slow.lib``        472,750  873854c55c024f3a797b6c1904489e2846fef9d8b4b6f0def39bce5b4f5bec44
+``cfr_fast.lib``        468,590  0e971b81bc09416e4f58595ed072d9f74a7bba51965c4144e43c8d9da891dfdd
+``cfr.v``            14,465,388  b24da1945844548fed156d91227001f50ecd56055e4c7fa5b58189bf6a9da97e
+``cfr.spef``        152,193,009  58e3192c336fff400ff1f4cc541929bbdbc255dcd5a8c863340f809ba0a8c23f
+``cfr.sdc``              64,118  0133dbeb5442b4ecdfa016c190d3d0da4b5203202bc010324d081f1d122b4dca
+``cfr.gds``         116,690,298  eb0953dffd268452b5fe172d3a79caeb88f48fbf36bed120e1fd14b265973b35
+================  =============  ================================================================
+
+- ``cfr.lef``: equal to release 2.0's but for the pins' antenna figures
+  (``ANTENNA*`` lines), which follow the block's new wires.
+- ``cfr_slow.lib`` and ``cfr_fast.lib``: new clock insertion and
+  clock-to-output, the same arcs.
+- ``cfr.v``, ``cfr.spef`` and ``cfr.gds``: a new layout, with the clock gates,
+  14 more flops and scan chains of 1,559 and 1,560 flops.
+- ``cfr.sdc``: the same clock and port budgets, counted from the new mean
+  clock arrival.
+
+The ports, their behaviour in every cycle, the pins, the outline, the supply
+pins and the chip's straps and feed points over the block, the scan ports and
+shift at 25 MHz, and the minimum reset did not change.
+
+What the chip must redo: time the block with the new models (mean clock
+arrival at the port registers 2.27 ns at the slow corner, 1.47 ns at the
+typical and 1.02 ns at the fast one, against 2.19, 1.41 and 0.98 ns), take the
+new power into its budget, and redo its DRC, LVS and IR drop with the new GDS.
+
+Power by unit on the workload, typical corner, in mW (runs records Power of
+release 2.0 and Power of release 2.1 candidate). The other units are the
+allocator, the prototype store, the reset synchronizer and the top level,
+which holds the clock tree that several units share:
+
+===============  =========  =========
+unit             2.0        2.1
+===============  =========  =========
+packet port          4.117      0.740
+rebuild engine      18.493     18.601
+peak detector        8.022      6.424
+scaler               8.674      4.411
+generators 0-7       9.485      9.322
+pulse buffers        8.446      7.755
+delay line          17.773     17.853
+reduction            6.596      5.140
+other units          5.894      3.873
+total               87.499     74.120
+===============  =========  =========
+
 Release 2.0
 -----------
 
@@ -18,7 +89,7 @@ is shared out anew over its stages, and the composite output registers stand
 at their pins. The timing models are written with ``scan_mode`` held at 0
 (see What the chip must redo).
 
-Release 2.0 is signed off at commit 2398611 (tag ``release-2.0``). From a
+Release 2.0 is signed off at commit 2398611. From a
 clean checkout of it, ``make signoff`` ended in ``SIGNOFF PASS`` (29 checks,
 the kit's extra DRC rules included), and ``signoff run --release`` on the same
 build in ``SIGNOFF PASS`` (29 checks) (runs record Release 2.0).
