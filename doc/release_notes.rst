@@ -177,7 +177,7 @@ outline, supply straps and the clock tree are release 1.0's. The runs record of
 the release 1.1 change gives the cells, nets and slacks, and the runs record of
 release 1.1 the sign-off runs.
 
-Release 1.1 is signed off at commit c6a721f (tag ``release-1.1``), which
+Release 1.1 is signed off at commit c6a721f, which
 builds the same files as commit de3d088. From a clean checkout of it, ``make
 signoff`` ended in ``SIGNOFF PASS`` on release 1.0's configuration (29 checks)
 and on release 1.1's (30 checks, the kit's extra DRC rules included), and
