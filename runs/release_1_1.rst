@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the layout built at commit c6a721f (tag ``release-1.1``):
+Release 1.1 is the layout built at commit c6a721f:
 release 1.0's routed layout (RTL of commit 3848013, routed DEF
 ``1c3899d63a8d...``) with the release 1.1 change made on it by
 ``flow/eco_zero_invalid.tcl`` and the patched RTL of ``eco/``. The runs record
