@@ -968,7 +968,10 @@ Release 2.0's flow repaired hold at the SRAM inputs with 0.1 ns more than the
 specification's 0.05 ns, for the SRAMs' slew-dependent hold time, and 125 of
 its 193 hold cells sit there. With the SRAM clocks early, that margin is kept
 only where the SRAM inputs' hold at the fast corner, with sign-off's
-extraction, shows that it is needed (runs record Power recovery).
+extraction, shows that it is needed (runs record Power recovery). That gives
+0.05 ns. Everywhere the repair mends only the endpoints that miss hold with
+the uncertainty and that margin. Padding endpoints that already meet them
+adds cells that no corner needs.
 
 Checks
 ~~~~~~

@@ -96,6 +96,9 @@ set sram_lead_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_uncertainty 0.05
 set hold_margin 0.05
+# Only endpoints that miss are repaired. At zero the repair also pads endpoints that meet hold narrowly, which
+# the uncertainty above already covers.
+set hold_repair_margin -0.001
 
 # routing stages
 set route_adjustment 0.3

@@ -138,7 +138,7 @@ proc sram_clock_leads {corner} {
 # estimate puts more wire delay on the data than sign-off's extraction does, and the SRAMs' hold time rises as the
 # data slew falls, so each SRAM clock pin keeps hold_margin more uncertainty while the repair runs.
 proc repair_hold {} {
-    global hold_cells hold_uncertainty hold_margin
+    global hold_cells hold_uncertainty hold_margin hold_repair_margin
     set sram_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -149,7 +149,7 @@ proc repair_hold {} {
     }
     set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin}] $sram_clock_pins
     unset_dont_use $hold_cells
-    repair_timing -hold
+    repair_timing -hold -hold_margin $hold_repair_margin
     set_dont_use $hold_cells
     unset_clock_uncertainty -hold $sram_clock_pins
 }
