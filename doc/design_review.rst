@@ -655,8 +655,10 @@ and the specification, with the RTL read only to settle a case.
        0.15 ns, and the hold-cell count in the runs record
      - adopted: the margin is set from the SRAM inputs' hold at the
        fast corner with sign-off's extraction, 0.05 ns for the 0.046 ns that
-       release 2.0's layout shows (runs record Power recovery); SRAM input
-       hold cells 125 to 91, sign-off hold at the fast corner +0.076 ns
+       release 2.0's layout shows (runs record Power recovery). With the
+       repair's padding of endpoints that meet hold also turned off, the
+       SRAM input hold cells fall from 125 to 34 and all hold cells from 193
+       to 55
    * - DR-48
      - The specification (125 MHz grade, Cells, utilization and hold) still
        says that the grade adds no register, and DR-40 is closed on that,

@@ -12,8 +12,9 @@ the block drops into the chip where release 2.0 sits.
 
 Inside, 19 clock gates stop the registers that are idle in most cycles (the
 specification, Power at 125 MHz), and each gate stands at the centre of its
-registers with a subtree of its own. The hold repair at the SRAM inputs keeps
-0.05 ns of margin instead of 0.1 ns.
+registers with a subtree of its own. The hold repair keeps 0.05 ns of margin
+at the SRAM inputs instead of 0.1 ns and pads no endpoint that already meets
+hold, so the layout has 55 hold cells instead of 193.
 
 Release 2.1 is being signed off from a clean checkout of this tree (runs record Release 2.1).
 
@@ -25,14 +26,17 @@ Views of release 2.1
 ================  =============  ================================================================
 file              bytes          SHA-256
 ================  =============  ================================================================
-``cfr.lef``              89,365  fd16d752ec7a7d1a76ea895cbba8705ee0ad4ea4a398d18d32802c9172c00a87
-``cfr_slow.lib``        472,750  873854c55c024f3a797b6c1904489e2846fef9d8b4b6f0def39bce5b4f5bec44
-``cfr_fast.lib``        468,590  0e971b81bc09416e4f58595ed072d9f74a7bba51965c4144e43c8d9da891dfdd
-``cfr.v``            14,465,388  b24da1945844548fed156d91227001f50ecd56055e4c7fa5b58189bf6a9da97e
-``cfr.spef``        152,193,009  58e3192c336fff400ff1f4cc541929bbdbc255dcd5a8c863340f809ba0a8c23f
-``cfr.sdc``              64,118  0133dbeb5442b4ecdfa016c190d3d0da4b5203202bc010324d081f1d122b4dca
-``cfr.gds``         116,690,298  eb0953dffd268452b5fe172d3a79caeb88f48fbf36bed120e1fd14b265973b35
+``cfr.lef``              88,957  c015b8b0887e69998c4e98f9cbcd6b738c6d318aac0822d0c29c2724c5007d0b
+``cfr_slow.lib``        471,130  65fc97cd79ea3fbb5335cc57b1c9a88f803e3f3928fb6fa04d0fd91fa930269d
+``cfr_fast.lib``        471,648  4b7094eef7adb9a2e979b355223a0a4f4dea9938fa923253f992a3ed43d9f0d6
+``cfr.v``            14,447,920  e8af6399afee625abeee8665ce796ef9daae1d91cef5d33b568824ff456472df
+``cfr.spef``        152,739,777  f1f0a808efa4ba62060320600e121eee5f77ea241aa72335dd67672df720f788
+``cfr.sdc``              62,144  c24c5754c3d440e649eb453ef940e11cc9ad385736b620e0921f234bd88bf145
+``cfr.gds``         116,787,132  f4687f7049a8bab8498742eeaf73f2d922fef8edfeb0136e4e390653a8442f4a
 ================  =============  ================================================================
+
+``make signoff`` in a clean checkout of the release commit wrote them (runs
+record Release 2.1).
 
 - ``cfr.lef``: equal to release 2.0's but for the pins' antenna figures
   (``ANTENNA*`` lines), which follow the block's new wires.

@@ -81,7 +81,7 @@ the flow's library, which is the stricter.
 Hold cells by class
 -------------------
 
-From ``make hold-classes`` on the candidate::
+From ``make hold-classes`` on the candidate of commit 4345a3c::
 
     class                   cells  delay  ends    skew   hold   need
     scan shift                102      0   100  -0.160 -0.089 -0.073
@@ -91,14 +91,29 @@ From ``make hold-classes`` on the candidate::
     register to register       15      0    15  -0.178 -0.094 -0.059
     hold classes: 277 hold cells
 
-The SRAM inputs fell from 125 to 91 cells. The other classes grew from 68 to
-186 cells, and by the median every class would keep its hold slack without its
-cells. These come from the repair at the tree and at global route, on
-estimated wires, with the new gated subtrees. The input port cells sit on the
-packet port's pin registers and the output port cells on ``cout_tdata``. They
-were left in, since they cost little power (the record's logic and buffers)
-and every class meets hold at sign-off. Their cause is not settled and stays
-open.
+The SRAM inputs fell from 125 to 91 cells, but the other classes grew from 68
+to 186, and by the median every class would keep its hold slack without its
+cells. The global route stage's log gave the cause: the repair found no hold
+violation there and still inserted 225 cells, because at a hold margin of
+zero the layout tool also pads every endpoint that meets hold narrowly (260
+of them; the tools notes quote the message). The specification's 0.05 ns
+uncertainty, and the 0.05 ns at the SRAM inputs, are the margin that the
+design asks for, so the repair's hold margin is now just below zero
+(``hold_repair_margin`` of -0.001 ns in the flow's settings) and only
+endpoints that miss are repaired. The same layout rebuilt that way (scratch
+build of commit 155550b's flow)::
+
+    class                   cells  delay  ends    skew   hold   need
+    SRAM inputs                34      4    24  +0.255 +0.370 -0.036
+    input ports                21      0    18  -1.114 -0.092 -0.055
+    hold classes: 55 hold cells
+
+Sign-off's timing checks on it gave hold +0.0495 ns at the fast corner (a
+scan link, ``u_delay_line.valid_shift[109]`` to a rebuild register's
+``SCD``) and setup +0.329 ns at the slow corner. At the SRAM inputs the
+margin needed was +0.035 ns and the worst routed slack +0.061 ns with
+sign-off's extraction. The 21 cells at the input ports mend real misses at the
+tree (``cin_data_pin[26]`` at -0.048 ns on the placement's wires).
 
 Clock tree
 ----------
