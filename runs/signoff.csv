@@ -11,7 +11,7 @@ cfr125,excepted_endpoints,0
 cfr125,exceptions,2
 cfr125,hold_slack_ns,0.081183
 cfr125,period_ns,8
-cfr125,power_mw,87.3267
+cfr125,power_mw,74.1103
 cfr125,setup_slack_ns,0.27972
 cfr125,synth_cells,98480
 cfr125,timed_endpoints,54066
