@@ -124,10 +124,9 @@ buffers on Metal4 and Metal5 takes it to the centre of the logic band, and a
 tree from there reaches the registers. The ten SRAMs' clock pins are fed from
 the trunk by branches of their own, about 0.85 ns ahead of their read
 registers, because the SRAMs' read takes 7.84 ns of the 8.0 ns period with
-derates. The mean clock arrival at the port registers is 2.27 ns at the slow
-corner, 1.47 ns at the typical and 1.02 ns at the fast one, with a register
-skew of 0.14 ns (release 2.1, sign-off's layout checks on the project's
-build). Clock gates inside the block stop idle registers, and their subtrees
+derates. The mean clock arrival at the port registers is 2.28 ns at the slow
+corner, 1.48 ns at the typical and 1.02 ns at the fast one, with a register
+skew of 0.15 ns (release runs of release 2.1). Clock gates inside the block stop idle registers, and their subtrees
 are balanced with the rest of the tree. Every port budget counts
 from that mean, so the chip's clock tree must balance the registers that talk
 to the block against it, not against the ``clk`` pin. The Liberty models

@@ -52,7 +52,7 @@ pins and the chip's straps and feed points over the block, the scan ports and
 shift at 25 MHz, and the minimum reset did not change.
 
 What the chip must redo: time the block with the new models (mean clock
-arrival at the port registers 2.27 ns at the slow corner, 1.47 ns at the
+arrival at the port registers 2.28 ns at the slow corner, 1.48 ns at the
 typical and 1.02 ns at the fast one, against 2.19, 1.41 and 0.98 ns), take the
 new power into its budget, and redo its DRC, LVS and IR drop with the new GDS.
 
