@@ -16,7 +16,10 @@ registers with a subtree of its own. The hold repair keeps 0.05 ns of margin
 at the SRAM inputs instead of 0.1 ns and pads no endpoint that already meets
 hold, so the layout has 55 hold cells instead of 193.
 
-Release 2.1 is being signed off from a clean checkout of this tree (runs record Release 2.1).
+Release 2.1 is signed off at commit 7a67aae. From a clean checkout of it,
+with the lock beside it, ``make signoff`` ended in ``SIGNOFF PASS`` (30 checks,
+the kit's extra DRC rules included), and ``signoff run --release`` on the same
+build in ``SIGNOFF PASS`` (30 checks) (runs record Release 2.1).
 
 Views of release 2.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -57,23 +60,23 @@ typical and 1.02 ns at the fast one, against 2.19, 1.41 and 0.98 ns), take the
 new power into its budget, and redo its DRC, LVS and IR drop with the new GDS.
 
 Power by unit on the workload, typical corner, in mW (runs records Power of
-release 2.0 and Power of release 2.1 candidate). The other units are the
+release 2.0 and Power of release 2.1). The other units are the
 allocator, the prototype store, the reset synchronizer and the top level,
 which holds the clock tree that several units share:
 
 ===============  =========  =========
-unit             2.0        2.1
+unit                   2.0        2.1
 ===============  =========  =========
-packet port          4.117      0.740
-rebuild engine      18.493     18.601
-peak detector        8.022      6.424
-scaler               8.674      4.411
-generators 0-7       9.485      9.322
-pulse buffers        8.446      7.755
-delay line          17.773     17.853
-reduction            6.596      5.140
-other units          5.894      3.873
-total               87.499     74.120
+packet port          4.117      0.737
+rebuild engine      18.493     18.608
+peak detector        8.022      6.431
+scaler               8.674      4.400
+generators 0-7       9.485      9.326
+pulse buffers        8.446      7.769
+delay line          17.773     17.837
+reduction            6.596      5.159
+other units          5.894      3.845
+total               87.499     74.110
 ===============  =========  =========
 
 Release 2.0

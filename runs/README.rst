@@ -60,14 +60,16 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `release_2_0`_                 0822117  8        release             +0.232    0.00      0         0        commit 2398611, two runs PASS
 `power_recovery`_              361b7be  8        power check         n/a       n/a       0         0        74.168 mW, first gated layout
 `power_recovery`_              361b7be  8        layout checks       +0.319    0.00      0         0        74.120 mW, 110,873 cells
+`power_recovery`_              361b7be  8        timing checks       +0.329    0.00      0         0        hold +0.0495 ns, 55 hold cells
+`release_2_1`_                 361b7be  8        release             +0.329    0.00      0         0        commit 7a67aae, two runs PASS
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
 `clock_tree`_. The power records ``power_2_0.rst`` and ``power_2_1.rst`` are
 written by ``make power-record`` from a sign-off run's folder and say which. Synthesis slacks are the synthesis tool's own estimate of the layout. The
 pictures ``placed.png`` and ``routed.png`` are written by ``make picture`` and
-``make routed-picture`` from the placed and repaired DEFs of the flow at
-commit 4345a3c, the layout of release 2.1. They show the SRAMs, the placement
+``make routed-picture`` from the placed and repaired DEFs of release 2.1's
+layout. They show the SRAMs, the placement
 density, where each unit's registers lie and the pin groups. The record of the
 whole sign-off holds the latest run, with the earlier one beside it.
 
@@ -92,3 +94,4 @@ whole sign-off holds the latest run, with the earlier one beside it.
 .. _grade_125: grade_125.rst
 .. _release_2_0: release_2_0.rst
 .. _power_recovery: power_recovery.rst
+.. _release_2_1: release_2_1.rst

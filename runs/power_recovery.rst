@@ -20,35 +20,39 @@ first gated layout     361b7be  gates at their registers, 0.1 ns   74.168      +
                                 SRAM hold margin (0eaea1a)
 release 2.1 candidate  361b7be  0.05 ns SRAM hold margin           74.120      +0.319      277
                                 (4345a3c)
+release 2.1            361b7be  hold repaired only where it        74.110      +0.329      55
+                                misses (2fa72c7)
 =====================  =======  =================================  ==========  ==========  ==========
 
 Setup is the flow's own figure after its last repair for the first gated
-layout, and sign-off's slow-corner figure (layout checks) for the others.
+layout, and sign-off's slow-corner figure for the others (layout checks for
+the candidate, the release run for release 2.1).
 The first gated layout met the limit with 3.8 mW to spare, so the reserve of
 the plan (the scaler's reciprocal stages behind a token of rising magnitudes)
 was not built, and no second power idea was needed. The change between the
-two gated layouts is the hold repair at the SRAM inputs alone.
+first two gated layouts is the hold repair at the SRAM inputs alone, and
+release 2.1 then left out the repair's padding (Hold cells by class).
 
 Where the power went
 --------------------
 
-From the power record of the candidate against release 2.0 (runs record
-Power of release 2.1 candidate), in mW:
+From the power record of release 2.1 against release 2.0 (runs record Power
+of release 2.1, both from ``signoff run --release``), in mW:
 
 =========================  ======  ======  =======
 group                      before  after   change
 =========================  ======  ======  =======
 payload registers          3.604   0.119   -3.485
 settings pipes             1.903   0.008   -1.895
-scaler decision stages     3.104   0.251   -2.853
-reduction inputs, 8 gates  2.310   0.857   -1.453
-read registers, 8 gates    2.004   0.759   -1.245
+scaler decision stages     3.104   0.251   -2.855
+reduction inputs, 8 gates  2.310   0.858   -1.452
+read registers, 8 gates    2.004   0.770   -1.234
 =========================  ======  ======  =======
 
 These groups save 10.9 mW, with their flops and leaf buffers. Of the rest of
-the 13.4 mW, 2.0 mW is logic and data buffers that stopped switching behind
-the closed gates, most of it in the scaler, whose unit falls by 4.26 mW
-against 2.85 mW for its gated flops. The 19 new gate cells draw 0.05 mW. The
+the 13.4 mW, 2.1 mW is logic and data buffers that stopped switching behind
+the closed gates, most of it in the scaler, whose unit falls by 4.28 mW
+against 2.86 mW for its gated flops. The 19 new gate cells draw 0.05 mW. The
 plan expected 11.2 mW.
 
 Hold at the SRAM inputs
