@@ -46,7 +46,29 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# the kit's own technology LEF carries the TopMetal1 via rule that the grid uses
+# The kit's own technology LEF carries the TopMetal1 via rule that the grid uses.
+# The cells' views for DRC and LVS are the kit's own too: its cell GDS is the same file as the flow
+# platform's copy, its CDL netlist is the newer one (the platform's differs in device names and order).
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
+
+# The layout, its hold repair and the hand-off timing models are built on the kit's own standard-cell
+# Liberty (revision 0.1.4); sign-off reads the same at every corner, in place of the flow platform's
+# older copy (revision 0.1.3). The SRAMs' views come from their [[macro]] entries.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
