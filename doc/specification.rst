@@ -983,3 +983,140 @@ workload and, for each gate, counts the edges at which the gate is open
 against the condition in the table above, computed from the named signals'
 history and not from the gate's enable. It passes only when the two agree at
 every edge, and it reports each gate's open fraction.
+
+Spare cells
+-----------
+
+Release 2.2 adds spare cells to the 125 MHz grade's layout, so that a logic
+fix found after tape-out can be made in the metal and via layers alone. The
+RTL, every port's behaviour in every cycle, the outline and the pins stay
+release 2.1's, and every limit of the grade stands, 78.0 mW of power among
+them. A later release proves such a fix with sign-off's frozen check, which
+keeps the base layers of the start database, so each spare is placed once,
+named apart and never touched again.
+
+Fixes the block may need
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===============================================  ======================================
+unit                   likely fix                                       cells it takes
+=====================  ===============================================  ======================================
+peak detector          a threshold or hold-off constant, a compare      tie cells, XOR/XNOR into a NAND/NOR
+                       bit inverted or made strict                      tree, an inverter
+scaler                 a rounding or saturation bit, a coefficient      XOR, AND-OR or OR-AND, a 2:1 mux
+                       clamp, a decision held one more cycle            a flop with reset and a mux
+allocator              a lowest-free compare, a start qualified by      2- and 3-input NAND/NOR, an inverter
+                       one more condition
+packet port            a status flag or its clear, a check of a         a flop with reset, NAND/NOR, a mux
+                       field relaxed or added, a word count constant    for a clear, tie cells
+reduction              a rounding or saturation bit of the sum,         XOR/XNOR, AND-OR, a mux
+                       an inverted select
+output stage           an output held one more cycle, a valid           a flop with reset, a delay cell for
+                       qualified                                        hold, a strong buffer for a long net
+any unit               an inverted select or enable, a register on a    an inverter; a flop with reset, and the
+                       control signal                                   delay cell if its input meets hold
+                                                                        short at the fast corner
+=====================  ===============================================  ======================================
+
+One group therefore holds 22 cells in two rows, 40 um wide, of 295.8 um2:
+
+- two 2-input NANDs, two 2-input NORs, a 3-input NAND and a 3-input NOR
+  (``sg13g2_nand2_1``, ``nor2_1``, ``nand3_1``, ``nor3_1``), two inverters
+  (``inv_1``), a 2:1 mux (``mux2_1``), an XOR and an XNOR (``xor2_1``,
+  ``xnor2_1``), an AND-OR-invert and an OR-AND-invert (``a21oi_1``,
+  ``o21ai_1``), 17 cells of 145.2 um2 with 37 inputs in all with the rest;
+- a strong buffer (``buf_4``) for a fix that drives a long net;
+- two flops with reset and both outputs (``dfrbp_1``), the plain masters that
+  the scan swap replaces in the function, 105.2 um2;
+- a delay cell (``dlygate4sd3_1``, about 0.5 ns at the fast corner) in front
+  of a spare flop's D where a fix that adds a register would miss hold at the
+  fast corner, so that no new cell is needed;
+- five tie cells: one ``tiehi``, which holds the seven NAND inputs, and four
+  ``tielo``, which hold the other 30. No tie net has more than 8 loads, the
+  kit's fanout limit, and every tie cell stands in its own group.
+
+All are the kit's standard cells.
+
+How many and where
+~~~~~~~~~~~~~~~~~~
+
+The spares are placed cells, so they count in the starting utilization, which
+the floorplan check measures on the floorplan: 56% with one point either
+side. Release 2.1 holds 1,622,115 um2 of cells on 2,887,605 um2 of free rows
+(56.18%), which leaves 23,820 um2 below 57%. Groups of 295.8 um2 allow at
+most 80; the plan keeps about 0.1 point of that in hand and places 69.
+
+- Grid: a point every 275 um east-west and 220 um north-south over the core,
+  centred on it (10 columns by 8 lines). A group goes on the two free rows
+  nearest each point, within 100 um, clear of placed cells (the SRAM read
+  registers and output registers placed at their pins), the macros and
+  their halos, which have no rows, and every blockage, the clock and scan
+  channels' soft blockages included, which keep room for the trunk and the
+  scan port buffers. Points over the pulse buffers and the delay line find
+  no rows within 100 um and are skipped; 58 groups result. Anywhere in the
+  band between the SRAM rows a grid point is within half the grid's
+  diagonal, 176 um, so every register is meant to lie within 200 um of a
+  group's centre, and the spare map measures it on the routed layout.
+- Anchors: 11 more groups where the control logic lies in release 2.1's
+  layout, the one the spares are added to: two each for the packet port, the
+  peak detector, the scaler, the reduction and the output stage (the
+  ``cout`` registers at the east edge), one for the allocator. A unit's
+  registers are split in two along their longer spread and a group goes at
+  the centroid of each part (``flow/spare_anchors.txt``, written from release
+  2.1's routed DEF by ``make spare-anchors``).
+
+69 groups take 1,518 cells (345 of them tie cells) and 20,407 um2: the
+starting utilization is 56.88%, of which 0.71 points are spares. The
+function's own cells and their count are given apart from the spares in every
+record.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied to a tie cell of its own group, so that a fix cuts
+one wire at the input it uses. Outputs are left open. The spare flops' clock,
+data and reset are all tied low: each flop is held in reset with its outputs
+at a known 0, so that no simulation sees an unknown from it, and it has no
+clock pin power, no place in the clock tree, no skew and no hold path. The
+cost falls on the fix: it joins the flop's clock to the nearest leaf net of
+the tree, its reset to the reset net and its data, and timing then judges the
+new leaf's skew and the flop's hold at the fast corner, with the group's
+delay cell at hand. A spare flop on a leaf net would instead cost clock pin
+power on every edge (about 4.7 uW at 125 MHz each, 0.65 mW for 138 flops), a
+place among the tree's sinks and a hold path from a tied input.
+
+The spares are added after the scan swap, so they stay plain flops, which
+have no scan input; the chain stitching takes only flops with one, so no
+spare enters a chain. They carry the prefix ``spare_``: cells
+``spare_gNNN_<cell>_<n>`` and tie nets ``spare_gNNN_<tie cell>_<n>_net``, group
+numbers from 000 over the grid's points line by line from the south-west, and
+then the anchors. Each is placed fixed on the floorplan, and once the grid
+has joined its supply pins, every spare and tie net is marked do-not-touch.
+No later stage moves, resizes, removes or uses them: the placer and the
+legalizer keep fixed cells, and the timing, hold and electrical repairs leave
+do-not-touch cells and nets alone.
+
+Checks that see the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's structure check sees an input left undriven, its electrical check
+the fanout of the tie nets, and its power, DRC and LVS checks the cells. Its
+constrained check passes pins held by tie cells, and the constant outputs of
+its structure check are the block's ports, so no allowance is expected; one
+is written only where a check reports a spare, with its reason.
+
+The project's own checks know the spares by their prefix:
+
+- the floorplan check counts spare area in the utilization and gives it
+  apart, leaves the spare flops out of the flops that need a scan input and
+  fails if one is on a chain; its chain tolerance is one flop, as Power at
+  125 MHz (Gates in the layout) states;
+- the scan shift simulation counts the scan flops, which the spares are not,
+  and says how many spare flops it left out;
+- the clock insertion check accepts a spare flop's clock pin tied to a
+  constant, and fails on one that has a clock arrival;
+- the spare map compares every spare in the routed layout with the floorplan
+  (master, place, orientation, tie connections) and fails on any difference,
+  and measures the distance from every register to the nearest group.
+
+A fix in metal alone is described in the integration notes (Spare cells).
