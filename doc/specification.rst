@@ -1044,18 +1044,19 @@ The spares are placed cells, so they count in the starting utilization, which
 the floorplan check measures on the floorplan: 56% with one point either
 side. Release 2.1 holds 1,622,115 um2 of cells on 2,887,605 um2 of free rows
 (56.18%), which leaves 23,820 um2 below 57%. Groups of 295.8 um2 allow at
-most 80; the plan keeps about 0.1 point of that in hand and places 69.
+most 80; the plan keeps about 0.1 point of that in hand and places 70.
 
-- Grid: a point every 275 um east-west and 220 um north-south over the core,
+- Grid: a point every 300 um east-west and 220 um north-south over the core,
   centred on it (10 columns by 8 lines). A group goes on the two free rows
-  nearest each point, within 100 um, clear of placed cells (the SRAM read
+  nearest each point, within 150 um, clear of placed cells (the SRAM read
   registers and output registers placed at their pins), the macros and
   their halos, which have no rows, and every blockage, the clock and scan
   channels' soft blockages included, which keep room for the trunk and the
   scan port buffers. Points over the pulse buffers and the delay line find
-  no rows within 100 um and are skipped; 58 groups result. Anywhere in the
-  band between the SRAM rows a grid point is within half the grid's
-  diagonal, 176 um, so every register is meant to lie within 200 um of a
+  no rows within 150 um and are skipped, except the one beside pulse buffer
+  3, whose group goes in the rows east of it; 59 groups result. Anywhere in
+  the band between the SRAM rows a grid point is within half the grid's
+  diagonal, 186 um, so every register is meant to lie within 200 um of a
   group's centre, and the spare map measures it on the routed layout.
 - Anchors: 11 more groups where the control logic lies in release 2.1's
   layout, the one the spares are added to: two each for the packet port, the
@@ -1065,8 +1066,8 @@ most 80; the plan keeps about 0.1 point of that in hand and places 69.
   the centroid of each part (``flow/spare_anchors.txt``, written from release
   2.1's routed DEF by ``make spare-anchors``).
 
-69 groups take 1,518 cells (345 of them tie cells) and 20,407 um2: the
-starting utilization is 56.88%, of which 0.71 points are spares. The
+70 groups take 1,540 cells (350 of them tie cells) and 20,702 um2: the
+starting utilization is 56.89%, of which 0.72 points are spares. The
 function's own cells and their count are given apart from the spares in every
 record.
 
@@ -1082,7 +1083,7 @@ cost falls on the fix: it joins the flop's clock to the nearest leaf net of
 the tree, its reset to the reset net and its data, and timing then judges the
 new leaf's skew and the flop's hold at the fast corner, with the group's
 delay cell at hand. A spare flop on a leaf net would instead cost clock pin
-power on every edge (about 4.7 uW at 125 MHz each, 0.65 mW for 138 flops), a
+power on every edge (about 4.7 uW at 125 MHz each, 0.66 mW for 140 flops), a
 place among the tree's sinks and a hold path from a tied input.
 
 The spares are added after the scan swap, so they stay plain flops, which
