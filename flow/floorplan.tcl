@@ -34,15 +34,24 @@ source flow/pins.tcl
 source flow/scan_replace.tcl
 source flow/read_registers.tcl
 
+# spare cells, once the scan swap is done and before the grid joins their supply pins
+source flow/spares.tcl
+
 source flow/power_grid.tcl
+protect_spares
 
 # starting utilization
 set block [ord::get_db_block]
 set cell_area 0
+set function_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![string match ${spare_prefix}* [$inst getName]]} {
+        set function_area [expr {$function_area + $area}]
+    }
 }
 set row_area 0
 foreach row [$block getRows] {
@@ -65,8 +74,10 @@ foreach blockage [$block getBlockages] {
 set dbu [$block getDbUnitsPerMicron]
 set free_area [expr {($row_area - $blocked_area) / double($dbu * $dbu)}]
 set cell_area [expr {$cell_area / double($dbu * $dbu)}]
-puts [format "floorplan: cell area %.0f um2, free area %.0f um2, starting utilization %.2f%%" \
-    $cell_area $free_area [expr {100.0 * $cell_area / $free_area}]]
+set function_area [expr {$function_area / double($dbu * $dbu)}]
+puts [format "floorplan: cell area %.0f um2 (%.0f um2 of function, %.0f um2 of spares), free area %.0f um2, starting utilization %.2f%% (%.2f%% without spares)" \
+    $cell_area $function_area [expr {$cell_area - $function_area}] $free_area [expr {100.0 * $cell_area / $free_area}] \
+    [expr {100.0 * $function_area / $free_area}]]
 puts [format "floorplan: free area for %.1f%% would be %.0f um2" $target_utilization \
     [expr {100.0 * $cell_area / $target_utilization}]]
 

@@ -54,6 +54,13 @@ foreach inst [$block getInsts] {
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -color white -size 20 $label
 }
 
+# spare groups
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 1
+    }
+}
+
 # logic units, at the median position of their registers
 # The delay line's valid bits form a shift register spread over the band, so that unit gets no label.
 foreach inst [$block getInsts] {

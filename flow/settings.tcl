@@ -71,6 +71,23 @@ set scan_twins {
 }
 set synchronizer_pattern *u_reset_sync*
 
+# spare cells for fixes in metal alone (specification, Spare cells)
+# One group: the gates, a strong buffer, two flops with reset and a delay cell for a fix's hold, in two rows;
+# every input on a tie cell of the group, at most spare_tie_fanout inputs to a tie net. Groups stand on an even
+# grid at the pitch below, and extra ones at the control units' anchors.
+set spare_prefix spare_
+set spare_rows {
+    {sg13g2_dfrbp_1 sg13g2_dfrbp_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4 sg13g2_tielo sg13g2_tielo}
+    {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_tiehi sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nor3_1
+     sg13g2_inv_1 sg13g2_inv_1 sg13g2_tielo sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1
+     sg13g2_o21ai_1 sg13g2_tielo}
+}
+set spare_tie_high_masters {sg13g2_nand2_1 sg13g2_nand3_1}
+set spare_tie_fanout 8
+set spare_pitch {300.0 220.0}
+set spare_anchors flow/spare_anchors.txt
+set spare_search 150.0
+
 # placement
 set place_density 0.68
 set place_seed 1
