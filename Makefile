@@ -37,7 +37,8 @@ synth: $(FLOW_DIR)/synth.v
 
 # floorplan, macros, pins, scan flops and power grid
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth.v $(SDC) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
-	flow/pins.tcl flow/pin_places.txt flow/scan_replace.tcl flow/read_registers.tcl flow/power_grid.tcl
+	flow/pins.tcl flow/pin_places.txt flow/scan_replace.tcl flow/read_registers.tcl flow/spares.tcl flow/spare_anchors.txt \
+	flow/power_grid.tcl
 $(FLOW_DIR)/stamps/floorplan: FORCE $(FLOW_DIR)/synth.v | $(FLOW_DIR)/stamps
 	$(call stamp,$(TOOL_VERSIONS),$(FLOORPLAN_INPUTS))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/stamps/floorplan
@@ -134,6 +135,11 @@ pin-places:
 	@test -n "$(PIN_SOURCE_DEF)" || { echo "pin-places: name release 1.1's routed DEF as PIN_SOURCE_DEF"; exit 1; }
 	$(PYTHON) scripts/pin_places.py --def $(PIN_SOURCE_DEF) --out flow/pin_places.txt
 
+# the control units' places in release 2.1 (ANCHOR_SOURCE_DEF, a build of commit 7a67aae), where spare groups are added
+spare-anchors:
+	@test -n "$(ANCHOR_SOURCE_DEF)" || { echo "spare-anchors: name release 2.1's routed DEF as ANCHOR_SOURCE_DEF"; exit 1; }
+	$(PYTHON) scripts/spare_anchors.py --def $(ANCHOR_SOURCE_DEF) --out flow/spare_anchors.txt
+
 # picture of the placed layout
 PICTURE_INPUTS := $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl
 $(FLOW_DIR)/stamps/picture: FORCE $(FLOW_DIR)/placed.def | $(FLOW_DIR)/stamps
@@ -182,6 +188,7 @@ check-floorplan-fails: $(FLOW_DIR)/placed.def
 	grep -q "FAIL routing layers" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL keep-outs" $(FLOW_DIR)/check_bad.log
 	grep -q "FAIL die" $(FLOW_DIR)/check_bad.log
+	grep -q "FAIL scan chains.*spare flops with a scan input or on a chain" $(FLOW_DIR)/check_bad.log
 	@echo "check_floorplan fails on tests/cases/floorplan_bad_settings.tcl, as it must"
 
 FORCE:
@@ -198,3 +205,4 @@ include compare.mk
 include gates.mk
 include mutants.mk
 include power.mk
+include spares.mk

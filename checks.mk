@@ -83,6 +83,7 @@ SCAN_DIR := $(CHECKS_DIR)/scan_shift
 SCAN_BENCH := scripts/scan_shift_tb.sv
 SCAN_MACROS = $(shell echo $$(($(NUM_GEN) + 2)))
 SCAN_FAULTS := tests/cases/checks_scan_faults.txt
+SPARE_PREFIX := $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
 
 # $(call scan_case,netlist,log): runs the shift and leaves its exit code in log.status
 define scan_case
@@ -93,9 +94,11 @@ endef
 
 scan-shift: $(LAYOUT_NETLIST)
 	$(call scan_case,$(LAYOUT_NETLIST),$(SCAN_DIR)/shift.log)
+	@test -n "$(SPARE_PREFIX)" || { echo "scan-shift: FAIL (no spare prefix in flow/settings.tcl)"; exit 1; }
 	@result=$$(grep -h "^SCAN SHIFT" $(SCAN_DIR)/shift.log); \
+	spares=$$(grep -c '^ *sg13g2_df[a-z0-9_]* $(SPARE_PREFIX)' $(LAYOUT_NETLIST)); \
 	if [ $$(cat $(SCAN_DIR)/shift.log.status) = 0 ] && echo "$$result" | grep -q "SCAN SHIFT PASS"; then \
-		echo "scan-shift: PASS ($(LAYOUT_NETLIST): $${result#SCAN SHIFT PASS: })"; \
+		echo "scan-shift: PASS ($(LAYOUT_NETLIST): $${result#SCAN SHIFT PASS: }; $$spares spare flops ($(SPARE_PREFIX)*) have no scan input and are not counted)"; \
 	else \
 		grep -h "FAIL\|rror" $(SCAN_DIR)/shift.log | head -20; \
 		echo "scan-shift: FAIL ($(LAYOUT_NETLIST), see $(SCAN_DIR)/shift.log)"; exit 1; \

@@ -35,13 +35,14 @@ clock-insertion-fails: $(CLOCK_TABLE)
 	@log=$(LAYOUT_CHECKS_DIR)/clock_insertion_late.log; \
 	$(PYTHON) scripts/check_clock_insertion.py --table $(LAYOUT_CHECKS_DIR)/clock_insertion_late.tsv \
 		--def $(CHECK_LAYOUT_DIR)/final.def --settings flow/settings.tcl > $$log 2>&1; status=$$?; \
-	if [ $$status = 1 ] && grep -q "^clock-insertion: FAIL (insertion, register skew: " $$log \
+	if [ $$status = 1 ] && grep -q "^clock-insertion: FAIL (clocked, insertion, register skew: " $$log \
+		&& grep -q "^FAIL clocked: 1 spare flops not tied off" $$log \
 		&& grep -q "^FAIL insertion: 1 of " $$log && grep -q "^FAIL register skew: " $$log; then \
 		grep -h "^FAIL" $$log; \
-		echo "clock-insertion-fails: PASS (the check fails on the table that $(CLOCK_FAULT) makes, on insertion and skew alone)"; \
+		echo "clock-insertion-fails: PASS (the check fails on the table that $(CLOCK_FAULT) makes, on a clocked spare, insertion and skew alone)"; \
 	else \
 		grep -h "^FAIL\|^clock-insertion" $$log; \
-		echo "clock-insertion-fails: FAIL (exit $$status where a miss of insertion and skew alone was due, see $$log)"; exit 1; \
+		echo "clock-insertion-fails: FAIL (exit $$status where a miss of a clocked spare, insertion and skew alone was due, see $$log)"; exit 1; \
 	fi
 
 # nothing on TopMetal2, supply pins on TopMetal1, signal pins on Metal1 to Metal5

@@ -10,7 +10,7 @@ import sys
 INSERTION_LIMIT_NS = 3.0
 SKEW_LIMIT_NS = 0.6
 EAST_EDGE_SHARE = 0.05
-KINDS = ("register", "read_register", "clock_gate", "sram")
+KINDS = ("register", "read_register", "clock_gate", "sram", "spare")
 REGISTER_KINDS = ("register", "read_register")
 # the macros' test clocks are tied off with the rest of their test inputs
 TIED_CLOCK_PINS = "*_BIST_CLK"
@@ -173,7 +173,7 @@ def check_sinks(report, rows, components, clock_pins):
     report.check("sinks", not problems, "; ".join(problems) or
                  f"{len(listed)} clock pins on the netlist's {cells} clocked cells "
                  f"({kinds['register']} registers, {kinds['read_register']} SRAM read registers, "
-                 f"{kinds['clock_gate']} clock gates, {kinds['sram']} SRAM clock pins)")
+                 f"{kinds['clock_gate']} clock gates, {kinds['sram']} SRAM clock pins, {kinds['spare']} spare flops)")
 
 
 def check_clocked(report, rows, annotation):
@@ -186,14 +186,20 @@ def check_clocked(report, rows, annotation):
     unclocked = [row["sink"] for row in rows if row["arrival"] == "none"]
     if unclocked:
         problems.append(f"{len(unclocked)} sinks without a clk arrival, such as {unclocked[0]}")
-    tied = [row for row in rows if row["arrival"] == "tied"]
+    # spare flops keep their clock tied low until a fix joins it to a leaf net
+    tied = [row for row in rows if row["arrival"] == "tied" and row["kind"] != "spare"]
     wrong = [row["sink"] for row in tied
              if row["kind"] != "sram" or not fnmatch.fnmatchcase(row["sink"].rsplit("/", 1)[-1], TIED_CLOCK_PINS)]
     if wrong:
         problems.append(f"{len(wrong)} clock pins tied to a constant, such as {wrong[0]}")
+    spares = [row for row in rows if row["kind"] == "spare"]
+    clocked_spares = [row["sink"] for row in spares if row["arrival"] != "tied"]
+    if clocked_spares:
+        problems.append(f"{len(clocked_spares)} spare flops not tied off, such as {clocked_spares[0]}")
     report.check("clocked", not problems, "; ".join(problems) or
                  f"every sink has a clk arrival on extracted wires, but {len(tied)} SRAM test clock pins "
-                 f"({TIED_CLOCK_PINS}), which are tied off and left out below")
+                 f"({TIED_CLOCK_PINS}) and {len(spares)} spare flops' clock pins, which are tied off and left out "
+                 f"below")
 
 
 def spread(rows):

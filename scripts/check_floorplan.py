@@ -11,6 +11,7 @@ SETTINGS = [
     "die_width", "die_height", "core_margin", "target_utilization", "utilization_tolerance", "macro_halo",
     "buffer_spacing", "signal_layers", "clock_layers", "top_signal_layer", "scan_chain_count",
     "synchronizer_pattern", "pulse_buffer_master", "prototype_master", "tech_lef", "cell_lef", "kit",
+    "spare_prefix",
 ]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PORT_EDGES = [
@@ -23,7 +24,7 @@ DIE_RATIO_TOLERANCE = 0.01
 DIE_AREA_MM2 = 7.0
 CLOCK_CORNER_UM = 60.0
 RESET_BESIDE_UM = 20.0
-CHAIN_SPREAD = 2
+CHAIN_SPREAD = 1
 MAX_FANOUT = 8
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 PLAIN_FLOP = re.compile(r"sg13g2_(df|dl[hl])")
@@ -202,14 +203,18 @@ def check_die(report, settings, floorplan):
 
 def check_utilization(report, settings, floorplan, macros):
     dbu = floorplan["dbu"]
-    cell_area = 0.0
-    for component in floorplan["components"].values():
+    cell_area = spare_area = 0.0
+    spares = 0
+    for name, component in floorplan["components"].items():
         if is_block(component["master"], macros):
             continue
         if component["master"] not in macros:
             raise CannotRun(f"no LEF for {component['master']}")
         width, height = macros[component["master"]]["size"]
         cell_area += width * height
+        if is_spare(name, settings):
+            spare_area += width * height
+            spares += 1
     rows = row_boxes(floorplan, macros)
     row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows)
     blocked = sum(overlap(block, row) for block in floorplan["blockages"] for row in rows)
@@ -221,7 +226,12 @@ def check_utilization(report, settings, floorplan, macros):
     tolerance = float(settings["utilization_tolerance"])
     report.check("utilization", abs(utilization - target) <= tolerance,
                  f"{utilization:.2f}% ({cell_area:.0f} um2 of cells on {free_area:.0f} um2 of free rows), "
-                 f"target {target}% within {tolerance} points")
+                 f"target {target}% within {tolerance} points; spare cells counted in: {spares} cells, "
+                 f"{spare_area:.0f} um2, {100.0 * spare_area / free_area:.2f} points")
+
+
+def is_spare(name, settings):
+    return name.replace("\\", "").startswith(settings["spare_prefix"])
 
 
 def find_macros(settings, placed, macros):
@@ -403,9 +413,14 @@ def check_chains(report, settings, placed, macros):
         lengths.append(len(order))
         if order and order[-1] in first_stages:
             problems.append(f"chain {chain} ends on the synchronizer's first stage {order[-1]}")
-    plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"])]
+    # spare flops stay plain and out of the chains, since a fix rewires them in metal alone
+    plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"]) and not is_spare(name, settings)]
     if plain:
         problems.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+    spare_flops = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"]) and is_spare(name, settings)]
+    spare_scan = sorted(name for name in scan_flops | stitched if is_spare(name, settings))
+    if spare_scan:
+        problems.append(f"{len(spare_scan)} spare flops with a scan input or on a chain, such as {spare_scan[0]}")
     missing = scan_flops - stitched
     if missing:
         problems.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
@@ -414,7 +429,8 @@ def check_chains(report, settings, placed, macros):
     if not first_stages:
         problems.append(f"no synchronizer first stage matches {pattern}")
     report.check("scan chains", not problems,
-                 "; ".join(problems[:6]) or f"{count} chains of {', '.join(map(str, lengths))} flops")
+                 "; ".join(problems[:6]) or f"{count} chains of {', '.join(map(str, lengths))} flops; "
+                 f"{len(spare_flops)} spare flops ({settings['spare_prefix']}*) left out")
 
 
 def check_scan_enable(report, placed, macros):

@@ -94,6 +94,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set kind sram
         set macro $name
+    } elseif {[string match ${spare_prefix}* $name]} {
+        set kind spare
     } elseif {[get_property [get_cells $name] is_clock_gate]} {
         set kind clock_gate
     } elseif {[dict exists $read_macro $name]} {

@@ -18,5 +18,15 @@ for index, line in enumerate(lines):
 else:
     sys.exit(f"{source}: no register row")
 
+# and the first spare flop given a clock arrival, as if it hung on a leaf net
+for index, line in enumerate(lines):
+    fields = line.split("\t")
+    if len(fields) == 6 and fields[1] == "spare":
+        fields[5] = "1.5000"
+        lines[index] = "\t".join(fields)
+        break
+else:
+    sys.exit(f"{source}: no spare row")
+
 with open(target, "w") as table:
     table.write("\n".join(lines) + "\n")

@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+"""Spare map of a routed layout: every spare group's place, cells and nearest unit, the counts by unit and kind,
+and the distance from every register to its nearest group. It fails when a spare of the floorplan is missing,
+moved, turned or resized in the routed layout, when a new spare appears, when a spare input is not held by a
+tie cell of its own group or a tie net has too many loads, when a spare output drives anything, or when a
+register lies farther from a group than the specification allows. Exit status 1 on a miss, 2 if it cannot run."""
+import argparse
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan  # noqa: E402
+
+TIE_FANOUT = 8
+REGISTER_DISTANCE_UM = 200.0
+REGISTER = re.compile(r"sg13g2_s?dfr")
+GROUP = re.compile(r"^(?P<group>\w+?_g\d{3})_")
+
+# units by register name, first match wins
+UNITS = [
+    (r"u_packet_port\.", "packet port"),
+    (r"u_rebuild\.", "rebuild engine"),
+    (r"u_peak_detector\.", "peak detector"),
+    (r"u_scaler\.", "scaler"),
+    (r"u_allocator\.", "allocator"),
+    (r"g_gen\[(\d+)\]\.u_generator\.", "generator {0}"),
+    (r"g_gen\[(\d+)\]\.u_pulse_buffer\.", "pulse buffer {0}"),
+    (r"u_reduction\.", "reduction"),
+    (r"u_delay_line\.", "delay line"),
+    (r"u_prototype_store\.", "prototype store"),
+    (r"u_reset_sync\.", "reset"),
+    (r"cout_", "output stage"),
+    (r"cin_", "input stage"),
+    (r"", "top"),
+]
+
+
+def unit_of(name):
+    for pattern, unit in UNITS:
+        match = re.match(pattern, name)
+        if match:
+            return unit.format(*match.groups())
+    return "top"
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def spares_of(design, prefix):
+    return {clean(name): component for name, component in design["components"].items()
+            if clean(name).startswith(prefix)}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
+    parser.add_argument("--final", required=True, help="routed DEF")
+    parser.add_argument("--out", help="spare map to write (reStructuredText)")
+    parser.add_argument("--source", default="", help="what the layout is a build of, for the map's header")
+    args = parser.parse_args()
+    try:
+        for path in (args.settings, args.floorplan, args.final):
+            if not os.path.isfile(path):
+                raise check_floorplan.CannotRun(f"{path} is missing")
+        settings = check_floorplan.read_settings(args.settings)
+        prefix = settings["spare_prefix"]
+        macros = check_floorplan.read_lef([settings["tech_lef"], settings["cell_lef"]])
+        floorplan = check_floorplan.read_def(args.floorplan)
+        final = check_floorplan.read_def(args.final)
+        problems, lines = measure(prefix, macros, floorplan, final, args.source)
+    except (check_floorplan.CannotRun, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"spare-map: FAIL (could not run: {error})")
+        return 2
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    summary = [line for line in lines if line.startswith("Summary: ")]
+    print(f"spare-map: {'FAIL' if problems else 'PASS'} ({summary[0][9:] if summary else 'no summary'})")
+    return 1 if problems else 0
+
+
+def measure(prefix, macros, floorplan, final, source):
+    dbu = final["dbu"]
+    planned = spares_of(floorplan, prefix)
+    built = spares_of(final, prefix)
+    if not planned:
+        raise check_floorplan.CannotRun(f"the floorplan holds no cell named {prefix}*")
+    problems = []
+
+    # the same spares, masters, places and orientations as on the floorplan
+    missing = sorted(set(planned) - set(built))
+    added = sorted(set(built) - set(planned))
+    changed = sorted(name for name in set(planned) & set(built)
+                     if (planned[name]["master"], planned[name]["place"]) != (built[name]["master"], built[name]["place"]))
+    if missing:
+        problems.append(f"{len(missing)} spares of the floorplan are missing, such as {missing[0]}")
+    if added:
+        problems.append(f"{len(added)} spares are not on the floorplan, such as {added[0]}")
+    for name in changed[:3]:
+        before, after = planned[name], built[name]
+        problems.append(f"{name} was {before['master']} at {before['place']}, now {after['master']} at {after['place']}")
+    if len(changed) > 3:
+        problems.append(f"{len(changed)} spares moved, turned or resized in all")
+
+    # connections: inputs on a tie net of the own group, tie nets within the fanout, outputs open
+    pins_of = {}
+    for net, connections in final["nets"].items():
+        for component, pin in connections:
+            pins_of.setdefault(clean(component), {})[pin] = net
+    net_loads = {net: [(clean(c), p) for c, p in connections] for net, connections in final["nets"].items()}
+    open_inputs, foreign, driving, crowded = [], [], [], []
+    for name, component in sorted(built.items()):
+        group = GROUP.match(name).group("group") if GROUP.match(name) else None
+        pins = macros.get(component["master"], {}).get("pins", {})
+        if not pins:
+            raise check_floorplan.CannotRun(f"no LEF pins for {component['master']}")
+        for pin, direction in pins.items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = pins_of.get(name, {}).get(pin)
+            if direction == "INPUT":
+                if net is None:
+                    open_inputs.append(f"{name}/{pin}")
+                    continue
+                drivers = [c for c, p in net_loads[net] if c != name and c.startswith(prefix) and p.startswith("L_")]
+                if len(drivers) != 1 or group is None or not drivers[0].startswith(group + "_"):
+                    foreign.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and net is not None:
+                loads = [c for c, p in net_loads[net] if c != name]
+                if component["master"].startswith("sg13g2_tie"):
+                    if len(loads) > TIE_FANOUT:
+                        crowded.append(f"{net} ({len(loads)} loads)")
+                    outside = [c for c in loads if group is None or not c.startswith(group + "_")]
+                    if outside:
+                        foreign.append(f"{net} reaches {outside[0]}")
+                elif loads:
+                    driving.append(f"{name}/{pin}")
+    for label, items in (("spare inputs are open", open_inputs),
+                         ("spare pins are not held by a tie cell of their own group", foreign),
+                         (f"tie nets have over {TIE_FANOUT} loads", crowded),
+                         ("spare outputs drive a net", driving)):
+        if items:
+            problems.append(f"{len(items)} {label}, such as {items[0]}")
+
+    # groups: place, cells, centre
+    groups = {}
+    for name, component in built.items():
+        match = GROUP.match(name)
+        if not match:
+            problems.append(f"{name} names no group")
+            continue
+        box, _ = check_floorplan.component_box(component, macros, dbu)
+        entry = groups.setdefault(match.group("group"), {"box": list(box), "cells": 0, "ties": 0, "area": 0.0})
+        entry["box"] = [min(entry["box"][0], box[0]), min(entry["box"][1], box[1]),
+                        max(entry["box"][2], box[2]), max(entry["box"][3], box[3])]
+        entry["cells"] += 1
+        entry["ties"] += component["master"].startswith("sg13g2_tie")
+        width, height = macros[component["master"]]["size"]
+        entry["area"] += width * height
+    for entry in groups.values():
+        entry["x"] = (entry["box"][0] + entry["box"][2]) / 2 / dbu
+        entry["y"] = (entry["box"][1] + entry["box"][3]) / 2 / dbu
+
+    # registers of the function, each to its nearest group
+    registers = []
+    for name, component in final["components"].items():
+        name = clean(name)
+        if name.startswith(prefix) or not REGISTER.match(component["master"]):
+            continue
+        box, _ = check_floorplan.component_box(component, macros, dbu)
+        registers.append((name, (box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu))
+    if not registers:
+        raise check_floorplan.CannotRun("the routed layout holds no register")
+    centres = sorted(groups.items())
+    by_unit = {}
+    farthest = (0.0, None, None)
+    nearest_register = {}
+    for name, x, y in registers:
+        distance, group = min((math.hypot(x - entry["x"], y - entry["y"]), group) for group, entry in centres)
+        unit = unit_of(name)
+        stats = by_unit.setdefault(unit, {"registers": 0, "worst": 0.0, "sum": 0.0, "groups": 0})
+        stats["registers"] += 1
+        stats["sum"] += distance
+        stats["worst"] = max(stats["worst"], distance)
+        if distance > farthest[0]:
+            farthest = (distance, name, group)
+        for key, entry in centres:
+            near = math.hypot(x - entry["x"], y - entry["y"])
+            if key not in nearest_register or near < nearest_register[key][0]:
+                nearest_register[key] = (near, unit)
+    for group, (distance, unit) in nearest_register.items():
+        groups[group]["unit"] = unit
+        groups[group]["unit_distance"] = distance
+        by_unit.setdefault(unit, {"registers": 0, "worst": 0.0, "sum": 0.0, "groups": 0})["groups"] += 1
+    if farthest[0] > REGISTER_DISTANCE_UM:
+        problems.append(f"register {farthest[1]} lies {farthest[0]:.0f} um from its nearest group {farthest[2]}, "
+                        f"over {REGISTER_DISTANCE_UM:.0f} um")
+
+    # spare cells by kind
+    kinds = {}
+    for component in built.values():
+        master = component["master"]
+        width, height = macros[master]["size"]
+        entry = kinds.setdefault(master, [0, 0.0])
+        entry[0] += 1
+        entry[1] += width * height
+    area = sum(entry[1] for entry in kinds.values())
+    function_cells = sum(1 for name, component in final["components"].items()
+                         if not clean(name).startswith(prefix) and not component["master"].startswith("sg13g2_fill")
+                         and not check_floorplan.is_block(component["master"], macros))
+
+    lines = [
+        "Spare map",
+        "=========",
+        "",
+        f"Generated by scripts/spare_map.py (make spare-map) from the routed layout{' of ' + source if source else ''};",
+        "do not edit. Places are the centre of each group in um. A group's nearest unit is the unit of the",
+        "register nearest its centre.",
+        "",
+        f"Summary: {len(groups)} groups, {len(built)} spare cells ({sum(e['ties'] for e in groups.values())} tie "
+        f"cells), {area:.0f} um2; {function_cells} placed cells of the function besides fill and macros; every register within "
+        f"{farthest[0]:.0f} um of a group (limit {REGISTER_DISTANCE_UM:.0f} um)",
+        "",
+        "Spare cells by kind",
+        "-------------------",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - cell",
+        "     - count",
+        "     - area (um2)",
+    ]
+    for master, (count, kind_area) in sorted(kinds.items()):
+        lines += [f"   * - ``{master}``", f"     - {count}", f"     - {kind_area:.1f}"]
+    lines += [f"   * - all", f"     - {len(built)}", f"     - {area:.1f}", ""]
+    lines += ["Registers and groups by unit", "----------------------------", "",
+              "The distance is from a register's centre to the nearest group's centre.", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - unit", "     - registers", "     - groups nearest", "     - mean distance (um)",
+              "     - largest distance (um)"]
+    for unit, stats in sorted(by_unit.items()):
+        mean = stats["sum"] / stats["registers"] if stats["registers"] else 0.0
+        lines += [f"   * - {unit}", f"     - {stats['registers']}", f"     - {stats['groups']}",
+                  f"     - {mean:.0f}", f"     - {stats['worst']:.0f}"]
+    lines += ["", "Groups", "------", "", ".. list-table::", "   :header-rows: 1", "",
+              "   * - group", "     - x", "     - y", "     - cells", "     - tie cells", "     - area (um2)",
+              "     - nearest unit"]
+    for group, entry in sorted(groups.items()):
+        lines += [f"   * - {group}", f"     - {entry['x']:.1f}", f"     - {entry['y']:.1f}", f"     - {entry['cells']}",
+                  f"     - {entry['ties']}", f"     - {entry['area']:.1f}",
+                  f"     - {entry.get('unit', '-')} ({entry.get('unit_distance', 0.0):.0f} um)"]
+    return problems, lines
+
+
+if __name__ == "__main__":
+    sys.exit(main())
