@@ -37,7 +37,7 @@ layout-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 # The layout from a clean checkout to GDS, the project's own checks on it, and then the whole sign-off, one run at
 # a time (SIGNOFF_FLAGS=--record adds the run's rows to runs/signoff.csv).
 signoff: final
-	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final feed-points-current clock-insertion gds-layers \
+	$(MAKE) --no-print-directory equiv scan-shift reset-x check-final spare-map feed-points-current clock-insertion gds-layers \
 		gating-mutants compare-release gate-open views chip-views
 	@mkdir -p build/signoff
 	@signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) > build/signoff/cfr125.log 2>&1; status=$$?; \

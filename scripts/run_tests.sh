@@ -16,7 +16,7 @@ if [ ${#steps[@]} -eq 0 ]; then
     # sign-off's function checks read the sources alone and start no flow stage, so they run beside the rest
     background=(function)
     steps=(model-test model-test-fails cases-current reset-x reset-x-fails place early check-floorplan
-        check-floorplan-fails gds check-final feed-points-current clock-insertion clock-insertion-fails gds-layers gds-layers-fails views views-fails chip-views chip-views-fails layout-signoff equiv equiv-fails scan-shift scan-shift-fails
+        check-floorplan-fails gds check-final spare-map spare-map-fails feed-points-current clock-insertion clock-insertion-fails gds-layers gds-layers-fails views views-fails chip-views chip-views-fails layout-signoff equiv equiv-fails scan-shift scan-shift-fails
         gating-mutants compare-release compare-release-fails gate-open gate-open-fails settings-mutants settings-mutants-fails)
 fi
 
