@@ -183,6 +183,50 @@ abstract obstructs the whole block. Over the block, TopMetal2 carries the
 chip's supply straps, about 6% of its area, and the rest of its density is
 the chip's to make up.
 
+Spare cells
+-----------
+
+From release 2.2 the block carries 70 groups of spare cells for a logic fix
+made in the metal and via layers alone (specification, Spare cells). Every
+spare cell and tie net is named ``spare_gNNN_...``, placed fixed and marked
+do-not-touch. Its inputs are held by the group's tie cells and its outputs
+are open, so the spares draw leakage only and have no place in the clock
+tree, the scan chains or the timing. The runs record Spare map gives every
+group's place and nearest unit. The chip needs no action for them, and a fix
+that uses them changes the block's GDS, netlist, SPEF and timing models but
+not its abstract.
+
+A fix in metal alone is a script of its own on the released routed database,
+run in place of the flow's repair stage, which resizes cells, inserts
+buffers and places fill again and so cannot serve it:
+
+1. Choose each spare by query of the routed database: the instances whose
+   name starts with ``spare_`` and whose master the fix needs, nearest to the
+   pins that the fix joins, whose inputs are still on their group's tie net.
+   A fix that adds a register takes a spare ``dfrbp_1``, and the group's
+   ``dlygate4sd3_1`` where its data would miss hold at the fast corner.
+2. Cut and join the nets in the database alone: disconnect each used input
+   from its tie net and connect it to the fix's net, and move the loads that
+   the fix changes onto the spare's output. A spare flop's clock goes to the
+   nearest leaf net of the tree and its reset to the reset net of its
+   neighbours. Every cell, tie cell and fill cell stays where it is. No
+   placement, repair, buffering or fill command runs.
+3. Route the touched nets again: start an incremental global route, destroy
+   the wires of every net that was cut or joined, end the incremental route
+   and run the detailed router on the result.
+4. Mend an antenna by taking the wire up a layer near the gate that it
+   charges, never by a diode, which would be a new cell in the base layers.
+5. Stream the GDS again and write the netlist, SPEF and timing models.
+
+The fix is judged by sign-off with a configuration of its own that has a
+``[frozen]`` table: the start is the released routed database, and it keeps
+the base layers (the same cells in the same places, fill cells included),
+the pins and the outline. Setup and hold in every mode and corner then
+include the hold of a spare flop's input at the fast corner and the skew of
+its new leaf, and DRC and LVS must pass. The project's equivalence check
+compares the fixed netlist with the fixed RTL, the scan shift simulation
+must still pass, and the spare map must show every unused spare unchanged.
+
 Hand-off views
 --------------
 
