@@ -701,3 +701,284 @@ packet port to the detector, and ``read_valid`` and ``out_valid`` from a
 generator placed far from its buffer or from the reduction) and keep more
 than 4 ns by estimate after the gate's early clock, which in turn adds to
 their hold slack at the fast corner.
+
+Spare cell plan review
+----------------------
+
+A review of the spare cell plan of release 2.2 (specification, Spare cells)
+added DR-49 onward. The plan was worked through from the requirements and the
+specification, with the kit's Liberty views (slow 1.08 V at 125 C, fast
+1.32 V at -40 C) and LEF views for cell sizes, delays and antenna ratios, and
+0.173 fF/um for a signal wire. The flow's settings were read only where a row
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 14 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - DR-49
+     - A fix joins a spare flop's clock to the nearest leaf net of the tree,
+       as the integration notes (Spare cells) repeat. The 20 groups of the
+       grid's second and seventh lines stand beside the pulse buffers' pin
+       edges, where the nearest clock nets are the read gates' subtrees
+       (open at 2% to 60% of edges) and the SRAM clock branches (0.80 to
+       0.95 ns ahead of the registers at the slow corner). In the peak
+       detector the nearest leaf can be the settings pipe's gated subtree,
+       open at under 0.1% of edges. A register on a gated leaf loads only
+       while that gate is open. One on an SRAM branch breaks the 0.6 ns
+       register skew by itself, and at the fast corner, where the lead is
+       about half, a direct link from its Q to a neighbour's D (about
+       0.15 ns of hold by the fast Liberty, before the 0.05 ns uncertainty)
+       reads about -0.35 ns, which the delay cell in front of its own D does
+       not mend. The tree is built with a leaf fanout of 8 (the flow's
+       settings, read for this case) and sign-off holds clock nets to a
+       fanout of 8, so a full leaf cannot take the new flop. The reset
+       buffer nets have the same limit.
+     - serious
+     - Join the flop to a leaf of the ungated tree, or of a gate whose
+       condition covers the new register, that has fewer than 8 sinks and
+       an arrival within the registers' skew, and never to an SRAM branch.
+       Join its reset to a reset net with a free load. The spare map lists,
+       for each group, the nearest such leaf and reset net with distance,
+       sink count and slow-corner arrival, and the integration notes give
+       the rule.
+     - spare map (leaf list); at the fix's release, sign-off's electrical,
+       clocks, hold and equivalence checks and the clock insertion check
+     - adopted: the specification (Spare cells, Connections) and the
+       integration notes (Spare cells) give the rule, and the spare map
+       lists for each group the nearest ungated leaf, the nearest gated leaf
+       with its gate's unit, and the nearest reset net, each with a free
+       load (distance only; arrival is left to timing). Groups in the
+       rebuild engine and the generators lie up to 420 um from an ungated
+       leaf and within 50 um of their own unit's gated leaves
+   * - DR-50
+     - The plan's grid (275 um by 220 um, 10 columns centred on the core)
+       puts its end columns at x = 282.66 and 2,757.66 um, 267 um inside
+       the core's west and east edges, so half the grid's diagonal (176 um)
+       bounds the distance only between the end columns. The composite
+       output registers stand on the row against the east edge, about
+       262 um east of the last column. One midway between two lines lies
+       about 284 um from the nearest grid group and about 265 um from the
+       output stage's two anchors, which stand at the centroids of the two
+       halves of a column of registers that spans the band's height. The
+       composite input registers between the south row's halo and the delay
+       line's lie about 270 um from a group. The bound of 200 um then fails,
+       and the plan does not say that the spare map fails above it. The
+       flow's settings (read for DR-49) use 300 um by 220 um and a search of
+       150 um, not 275 um and 100 um.
+     - minor
+     - Set the east-west pitch to 300 um, as the settings do, which puts the
+       end columns 154.8 um inside the core's edges and every point of the
+       band within 190 um of a grid point. State the search distance and a
+       bound that includes a group's offset from its point, and have the
+       spare map fail above that bound.
+     - spare map (distance from every register to the nearest group)
+     - adopted: 300 um by 220 um, searched within 150 um; the spare map
+       fails above 200 um and measured 184 um on the routed layout (runs
+       record Spare cells)
+   * - DR-51
+     - The 69 groups leave 3,413 um2 (0.12 points) below 57%: 1,622,115 +
+       20,407 = 1,642,522 um2 on 2,887,605 um2 is 56.88%. The 70 groups of
+       the integration notes leave 3,117 um2. The Floorplan section says
+       that the floorplan check reads utilization on every placed layout,
+       and the spare plan says that it reads it on the floorplan. Read on
+       the placed layouts, the margin is about 210 cells of
+       ``dlygate4sd3_1`` (16.33 um2), while release 2.0's hold repair alone
+       placed 193 hold cells, and placement repair and the tree add cells
+       after the floorplan as well. The placement around 69 fixed groups
+       also differs from release 2.1's, so its repairs need not add the
+       same cells.
+     - minor
+     - State the stage at which the check reads the band. If every placed
+       layout counts, take the count from release 2.1's largest placed
+       figure and keep at least 0.2 points in hand (the 58 grid groups alone
+       give 56.77%, with 6,666 um2 in hand), and give the figure at each
+       stage in the runs record.
+     - floorplan check on every placed layout, runs record of the spare
+       layout
+     - adopted in part: the specification now says that the check reads the
+       starting utilization on the floorplan, where only the function's
+       cells and the spares count, fixed by the RTL and the floorplan's
+       scripts. The margin of 0.11 points was kept, since no repair cell
+       counts there
+   * - DR-52
+     - A fix that puts a spare gate into an existing path detours to the
+       group and back. A peak detector register beside the delay line's
+       pins (x about 440 um, y about 950 um) lies about 160 um from the
+       nearest grid groups at x = 557.66 um. By the slow Liberty, a flop's Q
+       through an inverter reaches the next D at 0.38 ns when the cells
+       stand together, at 0.65 ns with two 160 um legs and at 0.88 ns with
+       two 270 um legs (DR-50), and the slower edge lengthens the D setup, so
+       the detour costs 0.33 to 0.62 ns of setup slack at 8.0 ns, about
+       2 ps per micron of distance to the group. A new register on a path of
+       its own keeps more than 6.5 ns. The detector, the rebuild's CORDIC
+       step, the generators' multiply and the scaler were the groups below
+       0.3 ns at the tree (125 MHz grade, Failing groups), so an inverted
+       compare bit or a changed rounding bit inside such a path misses
+       setup. The plan gives no setup budget for a fix.
+     - minor
+     - Give the detour's cost in the plan and, for each unit of the fix
+       table, the worst setup slack at the registers that its likely fixes
+       touch on release 2.2's routed layout. Where that slack is below the
+       detour's cost, put the unit's anchor group within 50 um of those
+       registers, or drive the return leg with the group's ``buf_4``.
+     - setup slack at the likely fixes' registers on the spare layout;
+       sign-off's setup at the fix's release
+     - adopted in part: the specification gives the detour's cost and the
+       rule to drive the return leg with the group's buffer; the worst-paths
+       record of the spare layout gives the slack by group. The anchors
+       were not moved within 50 um of likely fix points
+   * - DR-53
+     - The delay cell is given as about 0.5 ns at the fast corner. The fast
+       Liberty gives ``dlygate4sd3_1`` 0.30 ns into a flop's D (0.72 ns at
+       the slow corner). A new flop whose D comes straight from a register
+       beside it has about 0.15 ns of hold at the fast corner before the
+       0.05 ns uncertainty, so it misses once its clock arrives more than
+       0.10 ns after its source's. With the delay cell it covers about
+       0.40 ns of such skew, not about 0.60 ns.
+     - minor
+     - Quote 0.30 ns at the fast corner and 0.72 ns at the slow one, and the
+       skew that the cell covers. A fix that needs more takes a second
+       group's delay cell.
+     - sign-off's hold at the fast corner at the fix's release
+     - adopted in the specification (Spare cells, Fixes the block may
+       need)
+   * - DR-54
+     - The group's tie nets carry 8, 8, 7 and 7 loads (``tielo``) and 7
+       (``tiehi``), so a fix can add one high input and two low ones before
+       sign-off's fanout limit of 8. The fix table takes tie cells for the
+       detector's threshold or hold-off constant and the packet port's word
+       count constant. A constant changed to 1 in two bits needs two high
+       inputs, and a spare flop that stands for a register without reset
+       needs its ``RESET_B`` high, so the ``tiehi`` would carry 9 or 10
+       loads.
+     - minor
+     - State that a fix takes a constant from a free tie load or from a
+       spare gate whose output is constant (a NOR with its inputs low or an
+       inverter with its input low gives 1, a NAND with its inputs high
+       gives 0), and that no tie net carries more than 8 loads after a fix.
+       The spare map gives each tie net's free loads.
+     - spare map; sign-off's electrical check at the fix's release
+     - adopted: the specification and the integration notes give the rule,
+       and the spare map gives each group's free tie loads (1 high, 2 low)
+   * - DR-55
+     - A spare flop that a fix uses is a ``dfrbp_1`` without a scan input,
+       so after the fix the block is no longer full scan. The tester can
+       neither load nor observe that register, and the faults behind it
+       lose coverage. The floorplan check and the scan shift simulation
+       still pass, because both leave out every flop with the spare prefix.
+       A scan master (``sdfrbp_1``, 18.24 um wide against 13.92 um) would
+       widen the group's first row from 39.84 um to 48.48 um and take
+       0.08 points, which DR-51 does not leave.
+     - minor
+     - State the loss in the plan. Every fix that uses a spare flop names it
+       in its release notes and runs record, and the scan shift simulation
+       lists by name the flops that it leaves out.
+     - scan shift simulation at the fix's release
+     - adopted in the specification and the integration notes: the loss is
+       stated and a fix's release names the flop; the scan shift simulation
+       gives the count of spare flops that it leaves out
+   * - DR-56
+     - Three of the project's checks fail on the fix that the spares exist
+       for. The clock insertion check fails on a spare flop with a clock
+       arrival, the spare map on any tie connection that differs from the
+       floorplan, and the floorplan check on a spare flop on a chain. The
+       integration notes (Spare cells) ask the spare map to show every
+       unused spare unchanged, which the specification does not say. A
+       used spare keeps its name, because the frozen check keeps the cells
+       as they are, so the prefix alone no longer marks an unused cell.
+     - minor
+     - Have each fix's release list the spares that it uses with their new
+       connections, and have the three checks judge a listed spare as a
+       function cell (a clock arrival within the skew, ties cut only at the
+       pins used). State this in the specification's list of checks that
+       see the spares.
+     - clock insertion check, spare map and floorplan check on the fix's
+       layout
+     - open: the specification and the integration notes say that a fix's
+       release lists its spares and that the three checks must take that
+       list. They do not take one yet; listed as open in the README
+   * - DR-57
+     - The frozen check compares a fix's layout with its start database.
+       Routed databases are not kept in the repository, so make rebuilds
+       that start from release 2.2's frozen scripts. Nothing compares the
+       rebuilt start with release 2.2's GDS, whose base layers are the
+       masks. A rebuild that places one cell elsewhere, or gives a group
+       another site, passes the frozen check while its metal fits no mask
+       set.
+     - minor
+     - Keep with release 2.2 a listing of every instance (name, master,
+       place and orientation, fill cells included) from its routed
+       database, with its digest in the release notes, and have the fix's
+       flow compare its rebuilt start with it before the fix is made.
+     - listing comparison, then the frozen check (base layers) at the
+       fix's release
+     - adopted in the integration notes: the fix's flow rebuilds the
+       released layout and compares its GDS's SHA-256 with the release
+       manifest's before the fix (the GDS has been rebuilt byte for byte
+       from clean checkouts since release 2.1)
+   * - DR-58
+     - The group's first item gives 17 cells of 145.2 um2 with 37 inputs.
+       The cells listed there are 13, of 123.4 um2 by the kit's LEF. The
+       37 inputs belong to 17 cells only when the buffer, the delay cell and
+       the two flops are counted too. The group's total of 22 cells and
+       295.8 um2 is right. A flop held in reset has Q at 0 and ``Q_N`` at 1,
+       not both outputs at 0. The integration notes give 70 groups, the
+       specification 69.
+     - note
+     - Correct the figures, the outputs' levels and the group count.
+     - spare map (masters and count)
+     - adopted in the specification (Spare cells)
+   * - DR-59
+     - The list of checks that see the spares leaves out equivalence. The
+       final netlist holds 138 registers and 1,380 other cells that neither
+       the RTL nor the synthesized netlist has, and sign-off's equivalence
+       and RTL checks and the proof in CI compare it register by register.
+     - note
+     - Name these checks among those that see the spares, with the reason
+       that a spare flop is held in reset, so its outputs are constant, and
+       that no spare output drives a net.
+     - equivalence in CI and in sign-off on the spare layout
+     - adopted in the specification (Spare cells, Checks that see the
+       spares); the project's equivalence check passed on the spare layout
+       (layout netlist in 68 s)
+
+The spare-plan cases that the review worked through and found sound are
+these. By the kit's LEF a group takes 295.75 um2 in rows of 39.84 um and
+38.40 um, which fit 83 sites, and 69 groups give 1,518 cells, 345 tie cells,
+20,407 um2 and 56.88%, with at most 80 groups below 57%. The grid of 10 by 8
+points gives 58 groups, because its first and last lines fall in the SRAM
+rows and two points fall over the delay line. Every spare input is on a tie
+net of at most 8 loads, and an input left floating is an undriven pin to
+sign-off's structure check. On the clock tree the 138 spare flops would
+cost 0.65 mW, 138 sinks and a hold path at each. Tied, they cost none, and the
+typical Liberty gives the spares about 4 nW of leakage a group, so the
+78.0 mW limit stands. A flop held in reset is known from the start, so the
+four-state simulation sees no unknown from it. The spares are added after
+the scan swap and have no scan input, so no chain or shift changes. Fixed
+and marked do-not-touch, a spare is kept by placement, the tree, repair and
+fill. The resizer's tie repair and buffer removal leave a do-not-touch tie
+net and its cells alone, while without the mark the tie repair replaces a
+group's tie cell by one for each load under new names (seen on a small
+netlist of the kit's cells), which the spare map would report. Sign-off's
+constrained check takes a clock pin held by a tie cell as constant, as the
+plan states, although OpenSTA's own ``check_setup`` lists such a pin as
+unclocked. At IR drop a group draws leakage only, so the rows around it
+carry less current than rows of function cells, against a drop under 0.1% of
+the supply and a limit of 3%. At DRC the spares are kit cells in rows. At LVS
+an open output has no net in the database to compare, and each tie output is
+a diffusion, so the short tie wires raise no antenna. A fix's long new wire
+does: a flop's D or the delay cell's input (0.1092 um2 of gate) allows
+21.8 um2 of metal by the kit's cumulative ratio of 200, about 109 um of
+Metal2, so the integration notes' rule to mend an antenna by a layer change
+and never by a diode, which would be a new cell, is needed on most fixes.
+The names are unique under the prefix, with groups numbered 000 to 068, and
+the frozen check's base layers see no change from a fix that only rewires
+spares. These figures are those of the plan as reviewed, with 69 groups; after
+DR-50 it places 70 groups of 1,540 cells and 20,702 um2 (56.89%).

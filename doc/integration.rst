@@ -200,23 +200,33 @@ A fix in metal alone is a script of its own on the released routed database,
 run in place of the flow's repair stage, which resizes cells, inserts
 buffers and places fill again and so cannot serve it:
 
-1. Choose each spare by query of the routed database: the instances whose
+1. Rebuild the released layout from its commit and compare the GDS's
+   SHA-256 with the release manifest's, so that the start database is the
+   one whose base layers were taped out.
+2. Choose each spare by query of the routed database: the instances whose
    name starts with ``spare_`` and whose master the fix needs, nearest to the
    pins that the fix joins, whose inputs are still on their group's tie net.
    A fix that adds a register takes a spare ``dfrbp_1``, and the group's
-   ``dlygate4sd3_1`` where its data would miss hold at the fast corner.
-2. Cut and join the nets in the database alone: disconnect each used input
+   ``dlygate4sd3_1`` where its data would miss hold at the fast corner. A
+   constant comes from a tie net with a free load or from a spare gate whose
+   output is constant, so that no tie net passes 8 loads. Where the fix sits
+   in a path with less setup slack than the detour costs (specification,
+   Spare cells), the group's ``buf_4`` drives the return leg.
+3. Cut and join the nets in the database alone: disconnect each used input
    from its tie net and connect it to the fix's net, and move the loads that
-   the fix changes onto the spare's output. A spare flop's clock goes to the
-   nearest leaf net of the tree and its reset to the reset net of its
-   neighbours. Every cell, tie cell and fill cell stays where it is. No
-   placement, repair, buffering or fill command runs.
-3. Route the touched nets again: start an incremental global route, destroy
+   the fix changes onto the spare's output. A spare flop's clock goes to a
+   leaf net of the ungated register tree, or of a clock gate whose condition
+   covers the new register, that has fewer than 8 sinks, and never to an SRAM
+   clock branch; its reset goes to a reset net with a free load. The spare
+   map names the nearest of each for every group. Every cell, tie cell and
+   fill cell stays where it is. No placement, repair, buffering or fill
+   command runs.
+4. Route the touched nets again: start an incremental global route, destroy
    the wires of every net that was cut or joined, end the incremental route
    and run the detailed router on the result.
-4. Mend an antenna by taking the wire up a layer near the gate that it
+5. Mend an antenna by taking the wire up a layer near the gate that it
    charges, never by a diode, which would be a new cell in the base layers.
-5. Stream the GDS again and write the netlist, SPEF and timing models.
+6. Stream the GDS again and write the netlist, SPEF and timing models.
 
 The fix is judged by sign-off with a configuration of its own that has a
 ``[frozen]`` table: the start is the released routed database, and it keeps
@@ -224,8 +234,12 @@ the base layers (the same cells in the same places, fill cells included),
 the pins and the outline. Setup and hold in every mode and corner then
 include the hold of a spare flop's input at the fast corner and the skew of
 its new leaf, and DRC and LVS must pass. The project's equivalence check
-compares the fixed netlist with the fixed RTL, the scan shift simulation
-must still pass, and the spare map must show every unused spare unchanged.
+compares the fixed netlist with the fixed RTL and the scan shift simulation
+must still pass. The fix's release lists the spares that it uses with their
+new connections. The spare map, the clock insertion check and the floorplan
+check must then be given that list, so that they judge those spares as cells
+of the function and every other spare as unused; they take no such list yet. A spare flop that a fix uses has no scan input, so that register is
+outside the chains, and the release notes name it.
 
 Hand-off views
 --------------

@@ -638,9 +638,10 @@ and the blockage take 2.732 mm2 of the core, so the core needs about
 5.62 mm2. The south row, at 2,982 um, sets the least core width, and a die of
 1.6:1 then gains about 3,600 um2 of free rows for each micron of width. The
 die of 3,040 um by 1,900 um has 2.888 mm2 of free rows, and a starting
-utilization of 56.05%. The project's floorplan check measures utilization,
-die, pin sides, macro orientation, keep-outs and routing layers on every
-placed layout, with a tolerance of one point on utilization.
+utilization of 56.05%. The project's floorplan check measures die, pin
+sides, macro orientation, keep-outs and routing layers on every placed
+layout, and the starting utilization on that layout's floorplan, with a
+tolerance of one point.
 
 125 MHz grade
 -------------
@@ -1024,16 +1025,24 @@ One group therefore holds 22 cells in two rows, 40 um wide, of 295.8 um2:
   (``sg13g2_nand2_1``, ``nor2_1``, ``nand3_1``, ``nor3_1``), two inverters
   (``inv_1``), a 2:1 mux (``mux2_1``), an XOR and an XNOR (``xor2_1``,
   ``xnor2_1``), an AND-OR-invert and an OR-AND-invert (``a21oi_1``,
-  ``o21ai_1``), 17 cells of 145.2 um2 with 37 inputs in all with the rest;
+  ``o21ai_1``), 13 cells of 123.4 um2;
 - a strong buffer (``buf_4``) for a fix that drives a long net;
 - two flops with reset and both outputs (``dfrbp_1``), the plain masters that
   the scan swap replaces in the function, 105.2 um2;
-- a delay cell (``dlygate4sd3_1``, about 0.5 ns at the fast corner) in front
-  of a spare flop's D where a fix that adds a register would miss hold at the
-  fast corner, so that no new cell is needed;
+- a delay cell (``dlygate4sd3_1``, about 0.30 ns into a flop's D at the
+  fast corner and 0.72 ns at the slow one) in front of a spare flop's D where
+  a fix that adds a register would miss hold at the fast corner, so that no
+  new cell is needed. A register fed straight from a neighbour has about
+  0.15 ns of hold at the fast corner before the 0.05 ns uncertainty, so the
+  cell covers about 0.40 ns of clock skew between the two; a fix that needs
+  more takes a second group's delay cell;
 - five tie cells: one ``tiehi``, which holds the seven NAND inputs, and four
-  ``tielo``, which hold the other 30. No tie net has more than 8 loads, the
-  kit's fanout limit, and every tie cell stands in its own group.
+  ``tielo``, which hold the other 30 of the group's 37 inputs (8, 8, 7 and 7).
+  No tie net has more than 8 loads, the kit's fanout limit, and every tie
+  cell stands in its own group. A fix that needs a constant takes it from a
+  tie net with a free load or from a spare gate whose output is constant (an
+  inverter or a NOR with its inputs low gives 1, a NAND with its inputs high
+  gives 0), and leaves no tie net over 8 loads.
 
 All are the kit's standard cells.
 
@@ -1041,8 +1050,10 @@ How many and where
 ~~~~~~~~~~~~~~~~~~
 
 The spares are placed cells, so they count in the starting utilization, which
-the floorplan check measures on the floorplan: 56% with one point either
-side. Release 2.1 holds 1,622,115 um2 of cells on 2,887,605 um2 of free rows
+the floorplan check measures on the floorplan's DEF, before any repair cell:
+56% with one point either side. The cells counted there are fixed by the RTL
+and the floorplan's scripts, so the margin below is not used up by the
+placement, tree or hold repairs, whose cells the check does not count. Release 2.1 holds 1,622,115 um2 of cells on 2,887,605 um2 of free rows
 (56.18%), which leaves 23,820 um2 below 57%. Groups of 295.8 um2 allow at
 most 80; the plan keeps about 0.1 point of that in hand and places 70.
 
@@ -1076,19 +1087,26 @@ Connections
 
 Every spare input is tied to a tie cell of its own group, so that a fix cuts
 one wire at the input it uses. Outputs are left open. The spare flops' clock,
-data and reset are all tied low: each flop is held in reset with its outputs
-at a known 0, so that no simulation sees an unknown from it, and it has no
+data and reset are all tied low: each flop is held in reset with ``Q`` at 0
+and ``Q_N`` at 1, so that no simulation sees an unknown from it, and it has no
 clock pin power, no place in the clock tree, no skew and no hold path. The
-cost falls on the fix: it joins the flop's clock to the nearest leaf net of
-the tree, its reset to the reset net and its data, and timing then judges the
-new leaf's skew and the flop's hold at the fast corner, with the group's
-delay cell at hand. A spare flop on a leaf net would instead cost clock pin
+cost falls on the fix: it joins the flop's clock to a leaf net of the
+ungated register tree, or of a clock gate whose condition covers the new
+register, with fewer than 8 sinks, and never to an SRAM clock branch, which
+runs 0.80 to 0.95 ns ahead of the registers. It joins the reset to a reset
+net with a free load, and the data. Timing then judges the new leaf's skew
+and the flop's hold at the fast corner, with the group's delay cell at hand.
+The spare map gives, for each group, the nearest such leaf and reset net. A spare flop on a leaf net would instead cost clock pin
 power on every edge (about 4.7 uW at 125 MHz each, 0.66 mW for 140 flops), a
 place among the tree's sinks and a hold path from a tied input.
 
 The spares are added after the scan swap, so they stay plain flops, which
 have no scan input; the chain stitching takes only flops with one, so no
-spare enters a chain. They carry the prefix ``spare_``: cells
+spare enters a chain. A fix that uses a spare flop therefore leaves that
+register outside the chains: the tester can neither load nor observe it, and
+the faults behind it lose their coverage. Such a fix names the flop in its
+release notes. A scan master in the group would widen its first row from
+39.84 um to 48.48 um, about 0.08 points of utilization for 140 flops. They carry the prefix ``spare_``: cells
 ``spare_gNNN_<cell>_<n>`` and tie nets ``spare_gNNN_<tie cell>_<n>_net``, group
 numbers from 000 over the grid's points line by line from the south-west, and
 then the anchors. Each is placed fixed on the floorplan, and once the grid
@@ -1102,6 +1120,9 @@ Checks that see the spares
 
 Sign-off's structure check sees an input left undriven, its electrical check
 the fanout of the tie nets, and its power, DRC and LVS checks the cells. Its
+equivalence and RTL checks, and the project's equivalence check, compare the
+final netlist with the RTL, which has no spare: a spare flop is held in
+reset, so its outputs are constant, and no spare output drives a net. Its
 constrained check passes pins held by tie cells, and the constant outputs of
 its structure check are the block's ports, so no allowance is expected; one
 is written only where a check reports a spare, with its reason.
@@ -1118,6 +1139,18 @@ The project's own checks know the spares by their prefix:
   constant, and fails on one that has a clock arrival;
 - the spare map compares every spare in the routed layout with the floorplan
   (master, place, orientation, tie connections) and fails on any difference,
-  and measures the distance from every register to the nearest group.
+  and fails when a register lies over 200 um from the nearest group.
+
+These checks judge the unused spares. A fix's release lists the spares that
+it uses with their new connections, and the clock insertion check, the spare
+map and the floorplan check then judge a listed spare as a cell of the
+function.
+
+A detour through a group costs setup: by the slow Liberty, a flop's output
+through an inverter to the next register's data takes about 2 ps more for
+each micron from the path to the group and back, 0.3 to 0.6 ns at 160 to
+270 um. A fix inside a path with less slack than that drives the return leg
+with the group's ``buf_4`` or takes a nearer group. The worst-paths record
+gives the slack by group of registers on the released layout.
 
 A fix in metal alone is described in the integration notes (Spare cells).
