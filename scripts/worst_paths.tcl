@@ -24,16 +24,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scene [lindex [sta::scenes] 0]
 
-# A SPEF from another layout leaves most drivers unannotated, so more than a few stop the script.
+# A SPEF from another layout leaves most drivers unannotated, so more than a few stop the script below.
 with_output_to_variable text { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
         ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "worst_paths.tcl: no annotation report"
 }
 set driver_count [llength [get_pins -hierarchical -filter "direction == output"]]
-if {$unannotated + $partial > 0.01 * $driver_count} {
-    error "worst_paths.tcl: [expr {$unannotated + $partial}] of $driver_count drivers have no extracted wires"
-}
 
 # location of a pin or port in dbu
 proc pin_location {pin} {
@@ -133,6 +130,17 @@ foreach line [split $annotation_text \n] {
 }
 if {[dict size $unannotated_pins] != $unannotated + $partial} {
     error "worst_paths.tcl: [dict size $unannotated_pins] unannotated drivers listed, [expr {$unannotated + $partial}] counted"
+}
+
+# outputs with no net, such as the spare cells', have no wire to extract, so only drivers of a net count here
+set open_outputs 0
+dict for {name fields} $unannotated_pins {
+    if {[lindex $fields 1] eq "-"} {
+        incr open_outputs
+    }
+}
+if {$unannotated + $partial - $open_outputs > 0.01 * ($driver_count - $open_outputs)} {
+    error "worst_paths.tcl: [expr {$unannotated + $partial - $open_outputs}] of [expr {$driver_count - $open_outputs}] drivers of a net have no extracted wires"
 }
 
 proc by_slack {a b} {
