@@ -70,7 +70,10 @@ def main():
                 raise check_floorplan.CannotRun(f"{path} is missing")
         settings = check_floorplan.read_settings(args.settings)
         prefix = settings["spare_prefix"]
-        macros = check_floorplan.read_lef([settings["tech_lef"], settings["cell_lef"]])
+        kit = settings["kit"] + "/libs.ref/sg13g2_sram/lef/"
+        macros = check_floorplan.read_lef([settings["tech_lef"], settings["cell_lef"],
+                                           kit + settings["pulse_buffer_master"] + ".lef",
+                                           kit + settings["prototype_master"] + ".lef"])
         floorplan = check_floorplan.read_def(args.floorplan)
         final = check_floorplan.read_def(args.final)
         problems, lines = measure(prefix, macros, floorplan, final, args.source)
