@@ -62,15 +62,21 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `power_recovery`_              361b7be  8        layout checks       +0.319    0.00      0         0        74.120 mW, 110,873 cells
 `power_recovery`_              361b7be  8        timing checks       +0.329    0.00      0         0        hold +0.0495 ns, 55 hold cells
 `release_2_1`_                 361b7be  8        release             +0.329    0.00      0         0        commit 7a67aae, two runs PASS
+`spares`_                      361b7be  8        detailed placement  -0.40     -114.29   n/a       not run  69 spare groups, 56.88%, 358 um gap
+`spares`_                      361b7be  8        routed repair       +0.200    0.00      0         0        70 spare groups, 56.89%, 112,557 cells
+`spares`_                      361b7be  8        timing checks       +0.065    0.00      0         0        release 2.1's layout, kit's Liberty
+`spares`_                      361b7be  8        timing checks       +0.097    0.00      0         0        hold +0.040 ns, 75.064 mW
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
 `clock_tree`_. The power records ``power_2_0.rst`` and ``power_2_1.rst`` are
-written by ``make power-record`` from a sign-off run's folder and say which. Synthesis slacks are the synthesis tool's own estimate of the layout. The
+written by ``make power-record`` from a sign-off run's folder and say which.
+The spare map ``spare_map.rst`` is written by ``make spare-map`` from the
+routed layout and says which. Synthesis slacks are the synthesis tool's own estimate of the layout. The
 pictures ``placed.png`` and ``routed.png`` are written by ``make picture`` and
-``make routed-picture`` from the placed and repaired DEFs of release 2.1's
-layout. They show the SRAMs, the placement
-density, where each unit's registers lie and the pin groups. The record of the
+``make routed-picture`` from the placed and repaired DEFs of release 2.2's
+layout. They show the SRAMs, the placement density, the spare groups (small
+highlighted blocks), where each unit's registers lie and the pin groups. The record of the
 whole sign-off holds the latest run, with the earlier one beside it.
 
 .. _first_synthesis: first_synthesis.rst
@@ -95,3 +101,4 @@ whole sign-off holds the latest run, with the earlier one beside it.
 .. _release_2_0: release_2_0.rst
 .. _power_recovery: power_recovery.rst
 .. _release_2_1: release_2_1.rst
+.. _spares: spares.rst
