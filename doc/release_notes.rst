@@ -1,6 +1,72 @@
 Almada-CFR release notes
 ========================
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells for a logic fix in the metal and
+via layers alone, closed again at 125 MHz. The RTL did not change. Every port
+behaves as in release 2.1 in every cycle, and the outline, pins and supply
+straps are release 2.1's, so the block drops into the chip where release 2.1
+sits.
+
+Inside, 70 groups of 22 spare cells (1,540 cells, 350 of them tie cells,
+20,702 um2) stand on a grid over the rows and beside the control units
+(specification, Spare cells; runs record Spare map). Each is fixed and named
+``spare_*``, its inputs are held by tie cells of its group and its outputs are
+open. The spare flops are held in reset with their clocks tied low, so they
+are not on the clock tree or the scan chains. The integration notes (Spare
+cells) give the procedure for a fix. Sign-off now times every corner, and
+reads power, with the kit's own standard-cell Liberty (revision 0.1.4), which
+synthesis, the layout and the timing models already read, instead of the
+flow platform's older copy (revision 0.1.3), and it reads the kit's own cell
+GDS and CDL for DRC and LVS (runs record Spare cells, Library change).
+
+Release 2.2 is judged from a clean checkout of its release commit, with the
+lock beside it, by ``make signoff`` (the kit's extra DRC rules included) and
+then ``signoff run --release`` on the same build; the runs record Release 2.2
+gives the commit and both verdicts. The views below are those of the work
+tree's build of the same sources.
+
+Views of release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the views to ``build/views/``:
+
+================  =============  ================================================================
+file              bytes          SHA-256
+================  =============  ================================================================
+``cfr.lef``              89,255  c3d91337f2426f1cb7a98c1e52e09c0e94a3f17518b7f03ac271169990990509
+``cfr_slow.lib``        470,451  6cd00a184185b45f83d9c37b3a90b478146a524243f31eee1ee69b81871fd248
+``cfr_fast.lib``        471,498  1b8b6344c7a60a53b3cc4e6eb930ce9561dc2074ca619014c79a2d75af3c928f
+``cfr.v``            14,641,393  7c2563d14d2ff7def78a4aa229958d9b120c5ed1bda78fc8e2e3a7afcf91247e
+``cfr.spef``        153,959,702  e512845879fdf25789f370b91ce05553bd671e56ba5fa2c78d3af7483827e47d
+``cfr.sdc``              64,964  9c6d51c2d68450dc60c100340f50e0301f1a6e9366b7b91731eb26119cab4ed7
+``cfr.gds``         117,548,410  5a8885a856f1b332371cd5ed7414a900c9e4c98183f9f16ae563647b1ae1467f
+================  =============  ================================================================
+
+- ``cfr.lef``: equal to release 2.1's but for the pins' antenna figures
+  (``ANTENNA*`` lines), which follow the block's new wires.
+- ``cfr_slow.lib`` and ``cfr_fast.lib``: new clock insertion and
+  clock-to-output, the same arcs.
+- ``cfr.v``, ``cfr.spef`` and ``cfr.gds``: a new layout with the spare cells,
+  whose netlist holds the 1,540 spares with open outputs and scan chains of
+  1,559 and 1,560 flops.
+- ``cfr.sdc``: the same clock and port budgets, with the input delays
+  referred to another register's clock pin.
+
+The ports, their behaviour in every cycle, the pins, the outline, the supply
+pins and the chip's straps and feed points over the block, the scan ports and
+shift at 25 MHz, and the minimum reset did not change.
+
+What the chip must redo: time the block with the new models (mean clock
+arrival at the port registers 2.28 ns at the slow corner, 1.47 ns at the
+typical and 1.01 ns at the fast one, as in release 2.1 within 0.01 ns), take
+75.1 mW into its power budget (release 2.1 reads 75.0 mW on the kit's Liberty
+and 74.1 mW on the older one), redo its DRC, LVS and IR drop with the new
+GDS, and read the chip's own timing with the kit's Liberty revision 0.1.4 if
+it did not already.
+
 Release 2.1
 -----------
 
