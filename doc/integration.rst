@@ -158,19 +158,20 @@ gates are open while ``scan_en`` is high. Shift runs at 25 MHz (40 ns).
 ======  ================  =================  ======
 chain   input             output             flops
 ======  ================  =================  ======
-0       ``scan_in[0]``    ``scan_out[0]``    1,558
-1       ``scan_in[1]``    ``scan_out[1]``    1,558
-2       ``scan_in[2]``    ``scan_out[2]``    1,557
-3       ``scan_in[3]``    ``scan_out[3]``    1,558
-4       ``scan_in[4]``    ``scan_out[4]``    1,557
-5       ``scan_in[5]``    ``scan_out[5]``    1,558
-6       ``scan_in[6]``    ``scan_out[6]``    1,557
-7       ``scan_in[7]``    ``scan_out[7]``    1,558
+0       ``scan_in[0]``    ``scan_out[0]``    1,560
+1       ``scan_in[1]``    ``scan_out[1]``    1,559
+2       ``scan_in[2]``    ``scan_out[2]``    1,559
+3       ``scan_in[3]``    ``scan_out[3]``    1,560
+4       ``scan_in[4]``    ``scan_out[4]``    1,559
+5       ``scan_in[5]``    ``scan_out[5]``    1,559
+6       ``scan_in[6]``    ``scan_out[6]``    1,559
+7       ``scan_in[7]``    ``scan_out[7]``    1,560
 ======  ================  =================  ======
 
 Every flop shifts on the rising edge of ``clk`` and passes its data unchanged.
 The order of the flops in a chain is that of the scan data connections in
-``cfr.v``. The chains hold no lockup latch, and the SRAMs are not in them.
+``cfr.v``. The chains hold no lockup latch, and the SRAMs and the 140 spare
+flops are not in them. The table gives release 2.2's chains.
 
 Metal fill
 ----------
@@ -375,7 +376,9 @@ IR drop at the feed points, power           the whole sign-off); ``make signoff`
                                             commit 4db1eb3 (runs record of release 1.0);
                                             for release 1.1, ``make signoff`` and
                                             ``signoff run --release`` of commit c6a721f
-                                            (runs record of release 1.1)
+                                            (runs record of release 1.1); for
+                                            release 2.2, the same two runs of its
+                                            release commit (runs record Release 2.2)
 the views' sizes and SHA-256 sums           ``make views`` of release 1.0 and ``make
                                             eco-views`` of release 1.1 (release notes)
 ``cfr.gds`` layers, nothing on TopMetal2    ``make gds-layers`` and ``make chip-views``
@@ -384,6 +387,8 @@ the views' sizes and SHA-256 sums           ``make views`` of release 1.0 and ``
 ``cfr.v`` against the RTL                   ``make equiv``, and sign-off's equiv and rtl
 scan chains in ``cfr.v``                    ``make scan-shift``
 clock insertion and register skew           ``make clock-insertion``
+spare cells unchanged, their ties, and the  ``make spare-map``
+distance from each register to a group
 ==========================================  ==================================================
 
 Not checked: the SRAM macros' insides, which are black boxes in DRC and LVS;
