@@ -14,6 +14,7 @@ SETTINGS = [
     "spare_prefix",
 ]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+LAYER_SET = frozenset(LAYERS)
 PORT_EDGES = [
     ("clk", "bottom"), ("rst_n", "bottom"), ("scan_*", "bottom"),
     ("cin_*", "left"), ("cout_*", "right"),
@@ -127,9 +128,9 @@ def read_def(path):
             text = " ".join(words)
             connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split(" + ")[0])
             design["nets"][words[1]] = connections
-            design["layers_used"].update(w for w in words if w in LAYERS)
+            design["layers_used"].update(LAYER_SET.intersection(words))
         elif section == "SPECIALNETS":
-            design["layers_used"].update(w for w in words if w in LAYERS)
+            design["layers_used"].update(LAYER_SET.intersection(words))
         elif section == "BLOCKAGES" and words[0] == "-" and words[1] == "PLACEMENT":
             soft = "+ SOFT" in " ".join(words)
             numbers = [float(w) for w in words if re.fullmatch(r"-?\d+(\.\d+)?", w)]
