@@ -22,16 +22,16 @@ synthesis, the layout and the timing models already read, instead of the
 flow platform's older copy (revision 0.1.3), and it reads the kit's own cell
 GDS and CDL for DRC and LVS (runs record Spare cells, Library change).
 
-Release 2.2 is judged from a clean checkout of its release commit, with the
-lock beside it, by ``make signoff`` (the kit's extra DRC rules included) and
-then ``signoff run --release`` on the same build; the runs record Release 2.2
-gives the commit and both verdicts. The views below are those of the work
-tree's build of the same sources.
+Release 2.2 is signed off at commit 305dc82. From a clean checkout of it,
+with the lock beside it, ``make signoff`` ended in ``SIGNOFF PASS`` (30 checks,
+the kit's extra DRC rules included), and ``signoff run --release`` on the same
+build in ``SIGNOFF PASS`` (30 checks) (runs record Release 2.2).
 
 Views of release 2.2
 ~~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes the views to ``build/views/``:
+``make views`` in the clean checkout of the release commit wrote the views to
+``build/views/``:
 
 ================  =============  ================================================================
 file              bytes          SHA-256

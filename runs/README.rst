@@ -66,6 +66,7 @@ run                            RTL      NUM_GEN  stage reached       WNS (ns)  T
 `spares`_                      361b7be  8        routed repair       +0.200    0.00      0         0        70 spare groups, 56.89%, 112,557 cells
 `spares`_                      361b7be  8        timing checks       +0.065    0.00      0         0        release 2.1's layout, kit's Liberty
 `spares`_                      361b7be  8        timing checks       +0.097    0.00      0         0        hold +0.040 ns, 75.064 mW
+`release_2_2`_                 361b7be  8        release             +0.097    0.00      0         0        commit 305dc82, two runs PASS
 =============================  =======  =======  ==================  ========  ========  ========  =======  ======================================
 
 The clock tree's design, trunk and SRAM clock lead are recorded in
@@ -102,3 +103,4 @@ whole sign-off holds the latest run, with the earlier one beside it.
 .. _power_recovery: power_recovery.rst
 .. _release_2_1: release_2_1.rst
 .. _spares: spares.rst
+.. _release_2_2: release_2_2.rst
