@@ -156,6 +156,9 @@ longest sign-off's layout checks (911 s), the equivalence checks with their
 failing twin (253 s), the early sign-off (124 s) and the flow to GDS (196 s);
 the spare map and its failing twin added 42 s. The floorplan check's reading
 of a routed DEF was then made faster (12 s to 7 s a read, commit 02c5c49).
+CI in a fresh clone of commit 46d2f2f (these records, the same sources and
+flow), on a machine with nothing else running, ran from 14:50:41 to
+15:15:11 UTC (24 min 30 s) and ended ``35 passed, 0 failed``.
 
 Not checked
 -----------
