@@ -55,8 +55,11 @@ Serious
    * - DR-5
      - A registered ``pkt_tready`` falls too late to hold the next packet's
        words, which overwrite the hop set or the store during a rebuild.
-     - ``pkt_tready`` low from a hop set's last word until armed, a two-word
-       skid buffer, working copy of the hop set taken at the start.
+     - ``pkt_tready`` sampled low from ``t_h + 2`` (``t_h`` the edge that
+       accepts a hop set's last word) until armed, a one-word skid register
+       for the word accepted at ``t_h + 1``, working copy of the hop set
+       taken at the start; the interface description, Rebuild timing, gives
+       the edges at which ``pkt_tready`` rises again.
      - ``packets``
      - passes
    * - DR-6

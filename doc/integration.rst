@@ -105,9 +105,10 @@ This is the chip grid of the kit's reference flow, placed so that its lines
 fall at these offsets over the block. The chip places the block so that its
 own grid meets them, or adds local straps over the block that do. Sign-off
 feeds the block at exactly these 1,512 crossings, and measured a static drop
-of 0.060% on ``VDD`` and 0.061% on ``VSS`` at the workload's 87.5 mW at
-125 MHz (release run of release 2.0). The block therefore uses about 2% of the
-specification's 3% limit, and 2.94% of the supply (35 mV) remains for the
+of 0.069% on ``VDD`` and 0.111% on ``VSS`` at the workload's 75.064 mW at
+125 MHz (release run of release 2.2, runs record Release 2.2). The block
+therefore uses about 4% of the specification's 3% limit on the worse rail,
+``VSS``, and 2.889% of the supply (about 34.7 mV at 1.2 V) remains for the
 chip's grid from its pads to these crossings. The straps are 2.2 um wide, so
 the kit's rule on TopMetal2 lines wider than 5 um (TM2.bR) does not bind them.
 A crossing that the chip leaves out moves the drop, which

@@ -4,7 +4,11 @@ Almada-CFR interface
 Almada-CFR has one clock, ``clk``, and every port but the scan ports is
 registered at the pin with no logic before the first flop or after the last.
 Times below are rising edges of ``clk``. "Sampled at edge ``t``" means the
-value that the receiving flop takes at that edge.
+value that the receiving flop takes at that edge. Four edges recur: ``r`` is
+the first edge at which ``rst_n`` is sampled high, ``t_h`` the edge that
+accepts a hop set's last word, ``t_w`` the edge of the latest swapping strobe,
+and ``a`` the edge at which ``stat_armed`` is first sampled high for that hop
+set.
 
 Ports
 -----
@@ -64,8 +68,10 @@ Packet port
 -----------
 
 A word is accepted at every edge at which ``pkt_tvalid`` and ``pkt_tready``
-are high. ``pkt_tready`` is registered, and a two-word skid buffer behind it
-keeps the words accepted in the cycles before it falls.
+are high. ``pkt_tready`` is registered. It is sampled high from ``r + 3`` and
+falls only after a hop set's last word, as Rebuild timing gives. Behind it is
+one skid register, which keeps the one word that can be accepted after the
+hop set's last word, at ``t_h + 1``.
 
 A packet is a header word followed by its payload. ``pkt_tlast`` must be high
 on the last payload word and low on every other word.
@@ -108,9 +114,11 @@ What each packet does once it passes:
 - hop set: loads the shadow hop set and asks for a rebuild;
 - clear: clears the flags that it names.
 
-A failed settings or clear packet changes nothing. A failed prototype packet
-leaves the prototype-loaded flag clear, because its first word cleared it. A
-failed hop set starts no rebuild.
+A failed settings or clear packet changes nothing. A packet whose header
+fails writes nothing and leaves the prototype-loaded flag as it was. A
+prototype packet that fails after its header leaves the prototype-loaded flag
+clear, because its first payload word cleared it. A failed hop set starts no
+rebuild.
 
 Burst strobe
 ------------
@@ -136,41 +144,56 @@ waits for the old half to drain: its rebuild starts at the swap's edge plus
 1,100, it is armed 1,589 edges after that, and it sets ``late_arm``. The rule's
 1,100 edges leave one edge of margin over that.
 
-``pkt_tready`` falls within two edges of a hop set's last word and is low until
-the hop set is armed, refused or reported as zero weight. It is sampled high
-again within three edges after ``stat_armed`` (or the flag that reports the
-refusal or zero weight) is first sampled high. At most two words are accepted
-after the hop set's last word, and they are held in the skid buffer until
-then.
+``pkt_tready`` is sampled low from ``t_h + 2``, so at most one word is
+accepted after a hop set's last word, at ``t_h + 1``, and the skid register
+holds it. No packet can complete in the skid register: the held word is the
+first word after a packet's end, and a packet of one word fails the check.
+After a hop set that is taken, ``pkt_tready`` is sampled high again at ``a``,
+or at ``a + 1`` when a word is held, and the held word is taken as a word
+accepted at ``a - 1`` would be. After a refused or zero-weight hop set it is
+sampled high again from ``t_h + 3``, or from ``t_h + 4`` when a word is held,
+and the held word is taken as a word accepted at ``t_h + 2`` would be.
 
 Status
 ------
 
 Every status output is registered. The flags are sticky: each is set by its
 event, within three edges of it, and cleared by reset or by a clear packet.
-An event in the same cycle as the clear that names its flag leaves the flag
-set.
+The flags that a clear packet names are sampled low from ``c + 2``, where
+``c`` is the edge that accepts the clear's last word, and an event that would
+by itself make its flag first sampled high at ``c + 2`` or later leaves the
+flag set.
 
-============  ====================  ==========================================================
+============  ====================  ==============================================================
 bit           flag                  set by
-============  ====================  ==========================================================
+============  ====================  ==============================================================
 0             ``overrun``           ``cout_tvalid`` high and ``cout_tready`` low at an edge
 1             ``strobe_unarmed``    a strobe with nothing armed
-2             ``peak_dropped``      a peak that found every generator busy
-3             ``packet_error``      a packet that failed the check
+2             ``peak_dropped``      a peak that found every generator busy; the event is the
+                                    peak's allocation, at edge ``t + 16`` for a peak taken at
+                                    edge ``t``, and the flag is first sampled high at ``t + 18``
+3             ``packet_error``      a packet that failed the check; the event is the word at
+                                    which it fails, the header or the first payload word whose
+                                    ``pkt_tlast`` is wrong, not the end of the discard
 4             ``hop_refused``       a hop set while the prototype-loaded flag was clear
 5             ``zero_weight``       a hop set whose weights sum to zero, or with ``G[511] <= 0``
-6             ``late_arm``          a hop set whose rebuild waits for the old half to drain (set
-                                    when the wait is decided, at the hop set's last word)
-============  ====================  ==========================================================
+6             ``late_arm``          a hop set whose rebuild waits for the old half to drain
+                                    (first sampled high at ``t_h + 3``)
+============  ====================  ==============================================================
 
 ``stat_armed`` is first sampled high at the edge given under Rebuild timing.
 It is first sampled low at the second edge after the strobe that swaps the
-pulse in, and at the edge after a later hop set's rebuild starts. A second
-strobe at the edge after a swapping strobe does not swap.
-``stat_rebuilding`` is high from the hop set's last word until it is armed.
-For a refused or zero-weight hop set it is sampled high at the second edge
-after the last word only. ``stat_proto_loaded`` shows the prototype-loaded flag.
+pulse in, and at the edge after a later hop set's rebuild starts. Where a hop
+set's rebuild could start at ``t_h + 1`` (no strobe swapped at ``t_h``, and
+``t_h + 1 >= t_w + 1,100``), ``stat_armed`` is sampled low from ``t_h + 2``,
+also when a strobe at ``t_h + 1`` swaps and the rebuild then waits for the
+drain. A second strobe at the edge after a swapping strobe does not swap.
+``stat_rebuilding`` is first sampled high at ``t_h + 2`` and sampled low again
+at ``a``. For a refused or zero-weight hop set it is sampled high at
+``t_h + 2`` only. ``stat_proto_loaded`` shows the prototype-loaded flag: it is
+sampled low from the second edge after the edge that accepts ``G[0]``, and
+high from the second edge after the edge that accepts the last word of a
+prototype packet that passes.
 ``stat_gen_busy[k]`` is first sampled high at edge ``t + 18`` for a peak
 taken at edge ``t``, and stays high for exactly 1,023 edges.
 
@@ -180,9 +203,10 @@ Where requests meet
 ==========================================  =====================================================================
 case                                        outcome
 ==========================================  =====================================================================
-packet during a rebuild                     not accepted: ``pkt_tready`` is low; at most two words accepted
-                                            just after the hop set wait in the skid buffer and are taken after
-                                            the pulse is armed
+packet during a rebuild                     not accepted: ``pkt_tready`` is sampled low from ``t_h + 2``; a word
+                                            accepted at ``t_h + 1`` waits in the skid register and is taken
+                                            as a word accepted at ``a - 1``, with ``pkt_tready`` sampled high
+                                            again at ``a + 1``
 strobe with nothing armed                   no swap; the old pulse plays on; ``strobe_unarmed`` is set; the
                                             shadow settings still become active
 strobe at the edge at which ``stat_armed``  swaps: armed counts from that edge
@@ -211,7 +235,8 @@ reset in mid-packet                         the packet is lost; words that resum
                                             are discarded to the next ``pkt_tlast``; ``packet_error`` set
 reset in mid-prototype                      the prototype-loaded flag is clear after reset; the store's
                                             contents are not trusted
-clear and an event in one cycle             the flag stays set
+clear and an event near it                  the flag stays set if the event alone would make it first sampled
+                                            high at ``c + 2`` or later, ``c`` the clear's last word (Status)
 ``cout_tready`` low                         output not held; ``overrun`` set when ``cout_tvalid`` is high
 edge without ``cin_tvalid``                 a zero sample enters; its slot leaves with ``cout_tvalid`` low and,
                                             from release 1.1, ``cout_tdata`` zero
@@ -222,7 +247,9 @@ Reset
 -----
 
 ``rst_n`` low for at least four edges resets the block. ``cin_tready`` and
-``pkt_tready`` are low from the assertion and are first sampled high at the
-third edge after ``rst_n`` is sampled high. Every status output returns to
+``pkt_tready`` are low from the assertion and are first sampled high at
+``r + 3``. ``cout_tvalid`` and ``cout_tdata`` are zero from the assertion of
+``rst_n``. ``burst_strobe`` is taken from edge ``r + 2``; a strobe at ``r`` or
+``r + 1`` is not seen. Every status output returns to
 zero. The settings return to ``T = 65,535``, ``M = 0``, ``H = 0``, and a
 prototype and a hop set must be loaded again before any pulse can play.

@@ -27,6 +27,15 @@ with the lock beside it, ``make signoff`` ended in ``SIGNOFF PASS`` (30 checks,
 the kit's extra DRC rules included), and ``signoff run --release`` on the same
 build in ``SIGNOFF PASS`` (30 checks) (runs record Release 2.2).
 
+After the release commit the documents changed, the RTL, the layout and the
+views did not. The interface description now gives the edges of the status
+outputs, the flag events, a clear packet and reset, and states that the
+packet port holds one word behind ``pkt_tready``, not two: ``pkt_tready`` is
+sampled low from the second edge after a hop set's last word, so only a word
+at the edge after it is held (interface description, Packet port, Rebuild
+timing, Status and Reset). The integration notes (Supplies) give release
+2.2's static drop and the supply budget left for the chip.
+
 Views of release 2.2
 ~~~~~~~~~~~~~~~~~~~~
 

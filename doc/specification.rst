@@ -400,10 +400,13 @@ At each edge the events are taken in this order:
 A strobe in the cycle in which armed rises therefore swaps.
 
 Packets and the rebuild share the packet port as the interface description
-gives: from a hop set's last word until it is armed, refused or reported as
-zero weight, ``pkt_tready`` is low and the words accepted in the cycles before
-it fell wait in the skid buffer. Nothing reaches the prototype store or the
-shadow hop set during a rebuild.
+gives under Rebuild timing: ``pkt_tready`` is sampled low from ``t_h + 2``
+until the hop set is armed, refused or reported as zero weight, so one word at
+most, accepted at ``t_h + 1``, waits in the one skid register. With ``a`` the
+edge at which ``stat_armed`` is first sampled high, ``pkt_tready`` is sampled
+high again at ``a``, or at ``a + 1`` when a word is held; after a refused or
+zero-weight hop set, from ``t_h + 3``, or from ``t_h + 4`` when a word is held.
+Nothing reaches the prototype store or the shadow hop set during a rebuild.
 
 The prototype-loaded flag is cleared by reset and by the first tap that a
 prototype packet writes, and set by the last word of a prototype packet that
