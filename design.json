@@ -49,7 +49,8 @@
       "+test=generators",
       "+test=detection",
       "+test=overrun",
-      "+test=settings_pipe"
+      "+test=settings_pipe",
+      "+test=magnitude"
     ],
     "timescale": "1ns/1ps"
   },

@@ -34,7 +34,10 @@ packet port holds one word behind ``pkt_tready``, not two: ``pkt_tready`` is
 sampled low from the second edge after a hop set's last word, so only a word
 at the edge after it is held (interface description, Packet port, Rebuild
 timing, Status and Reset). The integration notes (Supplies) give release
-2.2's static drop and the supply budget left for the chip.
+2.2's static drop and the supply budget left for the chip. The bench then
+gained a tenth run, ``magnitude``, with peaks whose power sits at a rounding
+boundary of the magnitude; it passes on the release's RTL, which did not
+change.
 
 Views of release 2.2
 ~~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,8 @@ if [ ${#steps[@]} -eq 0 ]; then
     background=(function)
     steps=(model-test model-test-fails cases-current reset-x reset-x-fails place early check-floorplan
         check-floorplan-fails gds check-final spare-map spare-map-fails feed-points-current clock-insertion clock-insertion-fails gds-layers gds-layers-fails views views-fails chip-views chip-views-fails layout-signoff equiv equiv-fails scan-shift scan-shift-fails
-        gating-mutants compare-release compare-release-fails gate-open gate-open-fails settings-mutants settings-mutants-fails)
+        gating-mutants compare-release compare-release-fails gate-open gate-open-fails settings-mutants settings-mutants-fails
+        magnitude-mutants magnitude-mutants-fails)
 fi
 
 report() {
