@@ -168,3 +168,35 @@ drop. The rtl check left 1,375 of 40,414 compare points to random cycles in
 the release run. Sign-off's mutant draw holds none on the spares, which have
 no RTL. The spare map, the clock insertion check and the floorplan check
 judge every spare as unused and take no list of spares used by a fix yet.
+
+After the release: the magnitude run
+------------------------------------
+
+Commit 427c394 adds the bench's tenth run, ``magnitude``, and changes no RTL,
+constraint or flow file. CI (``.ci/run`` in a fresh clone of commit 18d3505,
+with an empty ``HOME``) ran from 09:27:08 to 09:46:29 UTC (19 min 21 s) and
+ended ``37 passed, 0 failed``. Its ``make magnitude-mutants`` printed::
+
+    rtl/: run magnitude passes
+    mutant_magnitude_bit5: caught, 10 errors, first at edge 2307: cout_tvalid 1 cout_tdata 008e00ed, expected 1 008f00ed
+    magnitude-mutants: PASS (1 of 1 mutants fail run magnitude)
+
+and its sign-off function checks (``make function``)::
+
+    PASS  bench        13 of 13 items passed, 16 s
+    PASS  coverage     3 of 3 items passed, 18 s
+    PASS  mutants      2 of 2 items passed, 239 s
+            note: survivor 13 (all): rtl/cfr_sram_1p.v:18: '~scan_mode' stuck at 1, in the logic of u_prototype_store.read_enable
+
+The ten runs take 16 s together in the bench check. ``signoff run
+signoff/cfr125.toml --only gatesim`` at commit 18d3505, on the flow's build
+of the same RTL and flow files, runs every bench run on the synthesis netlist
+and on the routed one::
+
+    PASS  gatesim      20 of 20 items passed, 173 s
+
+Before the case was committed, the RTL with the fault's patch was also run
+against the case's ports as the model gives them with bit 5 of every power
+dropped, and passed, so the RTL fault and the model's agree on this case.
+That run is not among the committed tests. The whole sign-off was not run
+again.
